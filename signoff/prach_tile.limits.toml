@@ -25,3 +25,12 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+[[goal]]
+figure = "die_area_um2"
+max = 21600
+
+[[goal]]
+figure = "tile_aspect_ratio"
+value = "die_width_um / die_height_um"
+max = 1.25

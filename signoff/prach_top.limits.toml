@@ -69,3 +69,7 @@ load_ff = 4
 [[goal]]
 figure = "bench_root_cycles"
 max = 2400
+
+[[goal]]
+figure = "die_area_um2"
+max = 209280
