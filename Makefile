@@ -193,8 +193,10 @@ check:
 	bash scripts/check.sh
 
 # Both levels from the RTL to GDS, their whole sign-off runs and the project's own checks.
+# RELEASE=1 runs both levels under the release bars.
+RELEASE ?= 0
 signoff:
-	bash scripts/signoff.sh
+	RELEASE=$(RELEASE) bash scripts/signoff.sh
 
 # HAND-OFF VIEWS
 # Taken from the last make signoff: each level's GDS, netlist, SPEF per corner and constraints,

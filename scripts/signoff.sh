@@ -4,11 +4,16 @@ cd "$(dirname "$0")/.."
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export TMPDIR=/tmp
 threads=${THREADS:-8}
+release_flag=
+if [[ ${RELEASE:-0} == 1 ]]; then
+  release_flag=--release
+fi
 logs=build/signoff_logs
 tile_run=build/signoff/prach_tile
 top_run=build/signoff/prach_top
 mkdir -p "$logs"
 failed=()
+echo "commit $(git rev-parse --short HEAD), $(date -u +%Y-%m-%dT%H:%M:%SZ), $threads threads${release_flag:+, $release_flag}"
 
 # step NAME COMMAND..: runs the command, keeps its log and reports its time.
 step() {
@@ -28,7 +33,7 @@ step() {
 # signoff_step NAME CONFIGURATION OUT: only SIGNOFF PASS passes.
 signoff_step() {
   local name=$1
-  step "$name" bash -c "signoff run $2 -j $threads --out $3 | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'"
+  step "$name" bash -c "signoff run $2 $release_flag -j $threads --out $3 | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'"
 }
 
 # TILE, FROM RTL TO GDS AND ITS VIEWS
