@@ -352,3 +352,6 @@ top-targets-refuses:
 	    --def $(TILE_BUILD)/$(TILE_LAST).def > $(FLAT_REFUSED)/targets/utilization.log 2>&1; then \
 	  cat $(FLAT_REFUSED)/targets/utilization.log; echo "the utilization was accepted"; exit 1; fi
 	grep -E '^FAIL utilization' $(FLAT_REFUSED)/targets/utilization.log
+
+# HOLD CELLS BY PATH
+include tools/hold_cells.mk
