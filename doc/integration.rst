@@ -1,0 +1,409 @@
+===========================
+quinebaug-prach integration
+===========================
+
+``prach_top`` is delivered as one hard block in ASAP7 for a core clock of
+1.0625 GHz (941 ps). It holds eight placed copies of the hardened
+``prach_tile`` in two rows of four and the top's logic in a column at the
+west end, where all signal pins sit. The chip places it as a macro, brings
+two clocks, two resets and one supply pair to it, and connects four
+interfaces: the spectrum input and the report output on ``clk``, the
+register ring on ``ring_clk``, and scan. Both levels are signed off (runs
+tile-10 and top-09).
+
+Each figure below names the run that made it (records in ``runs/``).
+Figures that rest on the SRAMs' typical-only timing or power
+views are marked as estimates. What is seen at the ports is specified in
+*quinebaug-prach interface*, and the schedule and physical plan in
+*quinebaug-prach detector specification*. We repeat here only what the chip
+needs to place, time and power the block.
+
+
+Outline and pins
+================
+
+=======================  ===================================================  ===============
+item                     value                                                run
+=======================  ===================================================  ===============
+die                      720.36 x 290.52 um (209,279 um²), origin at the      top-09
+                         south-west corner
+core                     1.08 um inside the die edge (205,937 um²)            top-09
+tiles                    160 x 135 um each. North row (tiles 0 to 3, R0) at   top-08
+                         y = 150.67 um, south row (tiles 4 to 7, R180) at
+                         y = 3.79 um, both from x = 39.89 to 715.50 um
+central channel          y = 138.79 to 150.67 um, with the clock spine and    top-08
+                         the ``scan_en`` buffer spine
+top logic                west of x = 39.89 um and in the central channel      top-08
+channels between tiles   11.84 to 11.89 um                                    top-09
+metal                    signals on M2 to M7 and supply on M8 and M9 over     top-08, tile-08
+                         the whole die. The tiles use M2 to M6 inside their
+                         outline
+=======================  ===================================================  ===============
+
+The supply grid covers the whole die on M8 and M9, so the block leaves no
+layer free for chip routing over it. The 122 signal pins lie on the west
+edge at x = 0 and are grouped by the logic behind them: the spectrum beside
+tile 0 in the north row, the reports beside tile 7 in the south row, and
+clocks, resets, scan and the ring at the central channel. Pins are M4
+shapes of 84 x 24 nm, except ``clk``, which is an M6 shape of 70 x 32 nm.
+Within a group the pins run from south to north in the order listed, each
+bus from bit 0 up. Heights are the pin centres in the routed layout of
+top-08.
+
+==================  ====================================================  ======  ==================  ==========
+group               pins                                                  layer   y (um)              pitch
+==================  ====================================================  ======  ==================  ==========
+reports             ``rpt_data[39:0]`` out, then ``rpt_ready`` in and     M4      64.38 to 113.20     1.2 um
+                    ``rpt_valid`` out
+scan                ``scan_in[8:0]`` in, then ``scan_out[8:0]`` out       M4      131.00 to 140.46    0.55 um
+reset, scan enable  ``rst_n`` in, ``scan_en`` in                          M4      141.47, 142.96
+core clock          ``clk`` in                                            M6      144.72
+ring                ``ring_clk``, ``ring_in_data[7:0]``,                  M4      146.99 to 156.49    0.5 um
+                    ``ring_in_valid`` in, ``ring_out_data[7:0]``,
+                    ``ring_out_valid`` out, ``ring_rst_n`` in
+spectrum            ``spec_beam[2:0]``, ``spec_first``,                   M4      155.20 to 194.12    1.0 um
+                    ``spec_i[15:0]``, ``spec_occasion[1:0]``,
+                    ``spec_q[15:0]``, ``spec_valid``, all in
+==================  ====================================================  ======  ==================  ==========
+
+Note that the ring and spectrum groups overlap between 155.2 and 156.5 um.
+``spec_beam[0]`` lies between ``ring_out_data[6]`` and ``ring_out_data[7]``,
+and ``spec_beam[1]`` between ``ring_out_valid`` and ``ring_rst_n``.
+
+
+Clocks
+======
+
+==============  ==============  ==========  ===========  =============================================
+clock           pin             ``func``    ``shift``    reaches
+==============  ==============  ==========  ===========  =============================================
+``clk``         ``clk``         941 ps      10 ns        the top's core logic and the eight tiles
+``ring_clk``    ``ring_clk``    4 ns        10 ns        the ring receiver and transmitter at the top
+==============  ==============  ==========  ===========  =============================================
+
+The two clocks are asynchronous. They meet only in the ring's two FIFOs and
+in the reset synchronizers, so the chip need not relate their phases. In
+``shift`` both run at 100 MHz from their pins. The block is timed for
+setup at SS (0.63 V, 100 C) and for hold at SS and FF, with 5% OCV derates
+and an uncertainty of 28 ps for setup and 8 ps for hold on each clock. The
+chip's jitter at the pins must fit inside that uncertainty. Each clock pin
+is assumed to be driven like the other inputs, by a BUFx4_ASAP7_75t_R.
+
+One tree from ``clk`` runs along the central channel. It drives the top's
+registers and the eight tile ``clk`` pins, and is balanced to the tiles'
+insertion (266 to 283 ps at SS and 150 to 156 ps at FF, from the tile's
+timing views of tile-08). Arrival times from the block's pin, in ps:
+
+==================================================  ================  ================  ================
+figure                                              SS                FF                run
+==================================================  ================  ================  ================
+tile ``clk`` pins                                   325.0 to 337.4    200.5 to 212.5    top-08
+top registers on ``clk``                            582.2 to 639.5    332.4 to 364.6    top-08
+registers of both levels on ``clk``                 568.3 to 633.0    329.9 to 362.5    top-08, flat
+skew across both levels (limit 100 ps)              64.7              32.6              top-09, flat
+top registers on ``ring_clk``                       159.8 to 171.9    77.9 to 88.2      top-08
+insertion at clk / ring_clk: from the release run   release run       release run       release run
+==================================================  ================  ================  ================
+
+The last row is a placeholder. It will hold the mean insertion at each
+clock pin from the views of the release run.
+
+The I/O budgets count from the mean arrival of each clock at the block's
+port registers, not from its pin. The chip therefore clocks its interface
+registers at the block's pin time plus that insertion (582 to 640 ps at SS
+on ``clk``, top-08). A chip register clocked later than the mean takes the
+difference out of its budget below. One clocked earlier needs at least the
+difference as minimum delay on its path, because the block's minimum delays
+are 0. Skew inside the block, across both levels, needs nothing from the
+chip.
+
+
+Resets
+======
+
+Both resets are active low and asynchronous at the pins. Each asserts at
+once and is released through two-stage synchronizers of the domain it
+resets. All other flops reset synchronously, because the ASAP7 scan flops
+have no asynchronous reset.
+
+==============  ============  ==============================  ====================================================
+reset           domain        minimum low time                synchronized by
+==============  ============  ==============================  ====================================================
+``rst_n``       ``clk``       64 ``clk`` cycles (60 ns)       the core synchronizer, and, or'd with
+                                                              ``ring_rst_n``, one on each side of the ring FIFOs
+``ring_rst_n``  ``ring_clk``  4 ``ring_clk`` cycles (16 ns)   the FIFO synchronizers on ``clk`` and ``ring_clk``
+==============  ============  ==============================  ====================================================
+
+Both clocks must run while either reset is low. The lengths are derived in
+*quinebaug-prach detector specification* (Clocks, modes and resets, Minimum
+reset lengths). ``rst_n`` needs 37 cycles counted in series (the reset rides
+the tile chain at two cycles a tile), and 64 are specified for margin. A
+low pulse on either pin is a reset and must last the minimum length. The
+six synchronizer flops have an asynchronous clear and stay off the scan
+chains (top-02). The wire from each reset pin to its synchronizers is
+bounded at 941 ps and has no removal check, because the second stage takes
+the release again. The chip may therefore assert and release either reset
+at any time relative to the clocks.
+
+After a reset the ports behave as follows (*quinebaug-prach interface*,
+Resets):
+
+- ``spec_*`` samples are ignored until the rising ``clk`` edge 2
+  ``NUM_BEAMS`` + 4 after ``rst_n`` rises (edge 20 for 8 tiles).
+- ``rpt_valid`` is low by the second rising ``clk`` edge after ``rst_n``
+  falls and stays low until the first new report.
+- ``ring_in`` bytes are accepted from the fifth rising ``ring_clk`` edge
+  after the later of the two resets rises. ``ring_out_valid`` is low by the
+  second ``ring_clk`` edge after either reset falls.
+- The registers reset to 0, so no occasion opens after ``rst_n`` until a
+  beam mask is committed over the ring.
+
+
+I/O budgets
+===========
+
+The budgets are those of ``constraints/prach_top_func.sdc`` and
+``constraints/prach_top_shift.sdc``. Inputs are driven by a
+BUFx4_ASAP7_75t_R and each output drives 4 fF. Delays count from the mean
+clock arrival at the port registers (Clocks). The maximum delays are below,
+and all minimum delays are 0.
+
+=========================  ==================================================  ============  ========  ========
+mode, interface            ports                                               clock         input     output
+=========================  ==================================================  ============  ========  ========
+``func``, spectrum         ``spec_*``                                          ``clk``       420 ps
+``func``, reports          ``rpt_ready`` in, ``rpt_valid`` and ``rpt_data``    ``clk``       470 ps    470 ps
+                           out
+``func``, ring             ``ring_in_*`` in, ``ring_out_*`` out                ``ring_clk``  1.6 ns    1.6 ns
+``func``, chains 0 to 7    ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``    ``clk``       420 ps    470 ps
+``func``, chain 8          ``scan_in[8]``, ``scan_out[8]``                     ``ring_clk``  420 ps    470 ps
+``shift``, all             every data port, on its ``func`` clock at 10 ns                   3.0 ns    3.0 ns
+both, resets               ``rst_n``, ``ring_rst_n`` to their synchronizers    none          941 ps
+=========================  ==================================================  ============  ========  ========
+
+On ``clk`` an input thus leaves the block 941 - 28 - 420 = 493 ps to its
+first register, and an output is due 941 - 28 - 470 = 443 ps after the
+clock. All port paths meet their budgets, since the worst slack of the
+whole run of top-09 is +43.6 ps of setup at SS and +11.0 ps of hold at FF.
+The reset row is a bound on the wire inside the block. ``scan_en`` is held
+constant in each mode (0 in ``func``, 1 in ``shift``), so neither mode times
+it. It must change only between shift and capture, with the clocks at the
+shift rate.
+
+
+Interface rules
+===============
+
+Spectrum input
+--------------
+
+The spectrum port has no ready, and cycles with ``spec_valid`` low may fall
+anywhere. The front end must keep to these rules (*quinebaug-prach
+interface*, Spectrum input, Front-end rules):
+
+- A block is one beam's 839 subcarriers of one occasion, in ascending order
+  from ``spec_first``, with ``spec_beam`` and ``spec_occasion`` constant.
+- Within an occasion the beams come in ascending order.
+- Occasions start at least 153,600 ``clk`` cycles (144.5 us) apart, counted
+  from their first ``spec_first``.
+- Consecutive occasions alternate ``spec_occasion[0]``, and an occasion on
+  the same buffer as the one before it starts at least 307,200 cycles after
+  it.
+
+Within these rules no occasion is dropped. The block discards the samples
+after the 839th of a block, samples whose beam or tag differs from the
+current block, samples of beams outside the committed mask, and samples
+that belong to no block. An occasion that finds its buffer still owned is
+dropped whole (``STATUS[0]``), and one still incomplete when the next
+occasion begins is abandoned (``STATUS[1]``). The full rules are in
+*quinebaug-prach interface*, Occasion rules.
+
+Reports
+-------
+
+A report moves on a rising ``clk`` edge with ``rpt_valid`` and
+``rpt_ready`` both high. Once raised, ``rpt_valid`` stays high with
+``rpt_data`` unchanged until the transfer, except by a reset. The L1
+controller may hold ``rpt_ready`` low for any time, and the search does not
+wait for it. Reports queue in 16 entries. A job gives at most 18 reports, at
+most one a cycle, and jobs start at least 2,400 cycles apart. A report that finds
+16 entries held is dropped. The ``DROPS`` register (node 8, address 0x09)
+then counts up, saturating at 255, and ``STATUS[2]`` is set. The report
+fields are in *quinebaug-prach interface*, Reports.
+
+Register ring
+-------------
+
+The ring carries 8-bit bytes on ``ring_clk`` with no backpressure. A frame
+is four bytes on consecutive cycles (command and node, address, two data
+bytes), frames are separated by at least one idle cycle, and the host sends
+at most one frame per five ``ring_clk`` cycles. Each frame accepted returns
+once on ``ring_out`` in order, unless a reset intervenes. The frame format,
+the service rules and the register map are in *quinebaug-prach interface*,
+Register ring.
+
+
+Scan
+====
+
+Scan is full, with SDFH flops stitched by location. Chains 0 to 7 run on
+``clk``. Chain k enters tile 0 from ``scan_in[k]``, passes each tile from
+``west_scan_in[k]`` to ``east_scan_out[k]``, then a band of the top's flops,
+and leaves at ``scan_out[k]``. Chain 8 holds the top's ``ring_clk`` flops. No
+chain crosses between the clocks.
+
+=======  ============  ===============================================  ===================  ======
+chain    clock         route                                            length (flops)       run
+=======  ============  ===============================================  ===================  ======
+0 to 7   ``clk``       ``scan_in[k]``, tiles 0 to 7 (455 or 456 flops   4,647 to 4,660       top-08
+                       each), top band, ``scan_out[k]``
+8        ``ring_clk``  ``scan_in[8]``, top ``ring_clk`` flops,          268                  top-08
+                       ``scan_out[8]``
+=======  ============  ===============================================  ===================  ======
+
+Shift runs with ``scan_en`` at 1 and both clocks at 100 MHz, so the longest
+chain loads in 4,660 cycles (46.6 us). ``scan_en`` is also the test enable
+of all clock gates, which opens them in shift. Capture runs with
+``scan_en`` at 0 at or below the functional rate, which the ``func``
+timing covers. Inside the block ``scan_en`` reaches the tiles through a
+spine of buffers in the central channel, one beside each pair of facing
+tiles. The scan shift simulation of the routed top passes a pattern
+through all nine chains in their traced lengths (top-08, again in top-09),
+and ``shift`` timing met at SS and FF in top-09.
+
+
+Power and supply
+================
+
+Power
+-----
+
+Power is measured by sign-off on the routed netlist with its parasitics, at
+the typical corner (TT), with the activity of the sustained workload (bench
+run 10) at 941 ps. Each tile copy is charged the power of the tile's whole
+sign-off run.
+
+==========================  ==============  ==============  =============
+figure                      TT              SS, FF          run
+==========================  ==============  ==============  =============
+``prach_tile``, each copy   32.2 mW         not measured    tile-10
+top logic                   about 7.0 mW    not measured    top-09
+``prach_top``, in all       264.4 mW        not measured    top-09
+==========================  ==============  ==============  =============
+
+The figures are estimates, because the SRAMs' power comes from their
+typical-only Liberty. They also hold the allowance that the requirement
+adds for IR drop on top of that Liberty: 2.0 mW per 256x128 and 1.0 mW per
+other SRAM, 16 mW a tile and 128 mW for the block. Without it the workload
+draws about 16.2 mW a tile and 136 mW in all. The top logic figure is the
+total less eight tiles.
+
+Supply plan
+-----------
+
+There is one supply pair (VDD, VSS), fed from bumps above the block
+(``flow/top/pdn.tcl``, top-08):
+
+- Bumps stand on a 30 um lattice from (15, 15) um, 24 columns of 9, each
+  column of one supply. VDD columns are at x = 15, 75 and so on to 675 um,
+  VSS columns at x = 45 to 705 um, so each supply has 108 bumps, one every
+  60 um across and every 30 um along a column.
+- Three M9 straps of 1.6 um, 4 um apart, run under each bump column.
+  Sign-off feeds each supply at each strap under a 16 um pad at the bump's
+  height, 324 points a rail (``signoff/prach_top.bumps.toml``).
+- M8 straps of 1.6 um cross them every 10.8 um, and M7 straps take the
+  supply down to the tiles' M6 pins and to the top's M5 and M6 grid.
+
+Static IR drop
+--------------
+
+The 3% static drop per rail was shared between the levels as 0.75% inside
+the tile and 2.25% at the top, with ideal supplies at the feed points. Both
+drops are computed at TT on the power above.
+
+=====================  ============  ============  ============  ==========
+level                  share         VDD           VSS           run
+=====================  ============  ============  ============  ==========
+tile, to its M6 pins   0.75%         0.17%         0.16%         tile-09
+top, to the bumps      2.25%         0.90%         0.98%         top-09
+block, added           3%            1.07%         1.14%         both
+=====================  ============  ============  ============  ==========
+
+The tile's figure stands for tile-10 too, on the same layout. The added
+figure is pessimistic, because the top's worst point lies in its column near
+the spectrum pins and not over a tile (top-08). The block therefore takes at
+most 1.07% of VDD and 1.14% of VSS, and the chip's grid and package may take
+up to 1.93% and 1.86% (about 13 mV at 0.7 V) ahead of the bumps under the
+same 3% limit. These drops rest on the estimated power.
+
+
+Estimates and what was not checked
+==================================
+
+- The SRAMs have a typical timing view only, which sign-off derates by 10%
+  at SS and FF. Paths through an SRAM and the SRAMs' power are
+  estimates (tile-10, top-09).
+- The SRAMs have no layout. Both GDS files hold the three SRAM masters
+  (``fakeram_256x128``, ``fakeram7_256x34``, ``fakeram7_256x32``) as empty
+  cells, and DRC and LVS take them as their LEF pins.
+- The DRC deck ran on sampled windows, 438 of 2,190 for the top (top-09)
+  and 45 of 224 for the tile (tile-10). Markers in the rules that stock
+  blocks break too are not judged (344,222 in 16 rules at the top, 30,809
+  in 11 rules in the tile).
+- The kit has no LVS deck. LVS traced the GDS's metal and vias to the
+  cells' pins, no device was extracted, and at the top the tiles are traced
+  to their pins only (top-09).
+- The kit has no antenna rules, so antennas were not checked.
+- Power was measured at TT only. SS and FF power were not measured, and the
+  IR check is static with ideal supplies at the bumps.
+- The tile's equivalence is not a full proof. 1,291 of 11,887 compare
+  points rest on 20,000 random cycles (tile-10).
+- Inside the tile the flat timing reads +19.0 ps of setup where the tile's
+  sign-off reads +21.9 ps. The 2.9 ps between them was not traced (top-08).
+- Scan is checked by shift simulation and timing only. No test patterns
+  were generated and fault coverage was not measured.
+- Only ``NUM_BEAMS`` = 8 is simulated, and four occasions at the minimum
+  spacing are tested in the model's schedule only. The testbench's other
+  known misses are in *quinebaug-prach detector specification*, Known
+  misses.
+
+
+Hand-off files
+==============
+
+``make handoff`` copies the views of the last ``make signoff`` into
+``build/handoff/`` and writes ``SHA256SUMS`` over them. The netlists and
+SPEF files come from each level's whole sign-off run (at present top-09
+and tile-10).
+The top's netlist instantiates ``prach_tile``, so flat timing reads both
+folders.
+
+==================================================  ===========================================================
+file                                                content
+==================================================  ===========================================================
+``prach_top/prach_top.gds``                         merged layout of the block, tiles included, SRAMs empty
+``prach_top/prach_top.lef``                         abstract of the block: outline, pins and obstructions
+``prach_top/prach_top_{slow,typical,fast}.lib``     timing views of the block at SS, TT and FF
+``prach_top/prach_top.v``                           routed netlist of the top
+``prach_top/prach_top_{SS,TT,FF}.spef``             the top's extracted parasitics per corner
+``prach_top/prach_top_{func,shift}.sdc``            constraints per mode as written
+``prach_top/prach_top_{func,shift}.resolved.sdc``   the same, each budget resolved to a number and a pin
+``prach_tile/prach_tile.gds``                       layout of the tile, SRAMs empty
+``prach_tile/prach_tile.lef``                       abstract of the tile
+``prach_tile/prach_tile_{slow,typical,fast}.lib``   timing views of the tile at SS, TT and FF
+``prach_tile/prach_tile.v``                         routed netlist of the tile
+``prach_tile/prach_tile_{SS,TT,FF}.spef``           the tile's extracted parasitics per corner
+``prach_tile/prach_tile_{func,shift}.sdc``          the tile's constraints per mode
+``flat/flat_timing.rpt``                            flat timing of both levels, both modes at SS and FF
+``flat/flat_timing.csv``                            port budget table: worst flat slack of each tile port
+                                                    group in each placed context, mode and corner
+``flat/flat_skew.csv``                              clock arrival range and skew of the tiles and of both
+                                                    levels
+==================================================  ===========================================================
+
+The SDC as written sources ``/opt/signoff/sdc.tcl`` for the mean clock
+arrival, which exists only where sign-off is installed. Elsewhere the
+resolved SDC is the one to read, since it gives each budget as a number
+against a reference pin on the routed clock tree. The tile port budgets behind
+``flat_timing.csv`` are in *quinebaug-prach detector specification*, Tile
+port budgets.
