@@ -638,8 +638,12 @@ module prach_tb;
     if (!ring_got[id]) fail($sformatf("write of node %0d address %02h was lost", node, addr));
   endtask
 
+  // A read carries ones and zeros in both data bytes, so a node that
+  // forwards either byte instead of replacing it is seen.
+  localparam logic [15:0] READ_FILL = 16'hA55A;
+
   task automatic ring_read(logic [3:0] node, logic [7:0] addr, output logic [15:0] data);
-    int id = ring_post(node, 1'b0, addr, '0);
+    int id = ring_post(node, 1'b0, addr, READ_FILL);
     ring_wait(id);
     data = ring_got[id] ? ring_rdata[id] : 16'hxxxx;
   endtask
@@ -1061,7 +1065,7 @@ module prach_tb;
     void'(ring_post(4'(TOP_NODE), 1'b1, REG_THRESHOLD, 16'h0202, 0, '0, 4));
     ring_expect(4'(TOP_NODE), REG_THRESHOLD, 16'h0202, "after two writes");
     ids.delete();
-    for (int i = 0; i < 48; i++) ids.push_back(ring_post(4'(i % 9), 1'b0, (i % 9 == 8) ? REG_INFO : TILE_ID, 16'h0000));
+    for (int i = 0; i < 48; i++) ids.push_back(ring_post(4'(i % 9), 1'b0, (i % 9 == 8) ? REG_INFO : TILE_ID, READ_FILL));
     ring_wait_all();
     foreach (ids[i]) begin
       logic [15:0] wanted_data = (i % 9 == 8) ? 16'(TILES) : 16'(i % 9);
@@ -1370,14 +1374,14 @@ module prach_tb;
   // After rst_n every register reads 0 and nothing has started.
   task automatic check_reset_state(string what);
     int ids[$];
-    ids.push_back(ring_post(4'(TOP_NODE), 1'b0, REG_SET, 16'h0000));
-    ids.push_back(ring_post(4'(TOP_NODE), 1'b0, REG_PREAMBLES, 16'h0000));
-    ids.push_back(ring_post(4'(TOP_NODE), 1'b0, REG_BEAMS, 16'h0000));
-    ids.push_back(ring_post(4'(TOP_NODE), 1'b0, REG_THRESHOLD, 16'h0000));
-    ids.push_back(ring_post(4'(TOP_NODE), 1'b0, REG_ROOTS, 16'h0000));
-    ids.push_back(ring_post(4'(TOP_NODE), 1'b0, REG_STATUS, 16'h0000));
-    ids.push_back(ring_post(4'(TOP_NODE), 1'b0, REG_DROPS, 16'h0000));
-    for (int i = 0; i < 64; i += 9) ids.push_back(ring_post(4'(TOP_NODE), 1'b0, REG_ROOT_BASE + 8'(i), 16'h0000));
+    ids.push_back(ring_post(4'(TOP_NODE), 1'b0, REG_SET, READ_FILL));
+    ids.push_back(ring_post(4'(TOP_NODE), 1'b0, REG_PREAMBLES, READ_FILL));
+    ids.push_back(ring_post(4'(TOP_NODE), 1'b0, REG_BEAMS, READ_FILL));
+    ids.push_back(ring_post(4'(TOP_NODE), 1'b0, REG_THRESHOLD, READ_FILL));
+    ids.push_back(ring_post(4'(TOP_NODE), 1'b0, REG_ROOTS, READ_FILL));
+    ids.push_back(ring_post(4'(TOP_NODE), 1'b0, REG_STATUS, READ_FILL));
+    ids.push_back(ring_post(4'(TOP_NODE), 1'b0, REG_DROPS, READ_FILL));
+    for (int i = 0; i < 64; i += 9) ids.push_back(ring_post(4'(TOP_NODE), 1'b0, REG_ROOT_BASE + 8'(i), READ_FILL));
     ring_wait_all();
     foreach (ids[i])
       if (!ring_got[ids[i]] || ring_rdata[ids[i]] !== 16'h0000)
