@@ -81,7 +81,7 @@ module prach_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "detect";
     if (!$value$plusargs("cases=%s", case_list)) case_list = "";
     if (!$value$plusargs("gaps=%d", gap_pct)) gap_pct = 0;
-    if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = 400000;
+    if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = 800000;
   end
 
   // CLOCKS
@@ -1306,7 +1306,60 @@ module prach_tb;
     check_reports("occasions with no job by configuration", mark, wanted);
     check_status(3'b000, "occasions with no job by configuration");
     count_jobs("occasions with no job by configuration", jobs_before, 1);
+
+    root_list_bits();
     check_tiles("end of run");
+  endtask
+
+  // EVERY BIT OF EVERY ROOT ENTRY
+  // Under type A with N_CS = 15 the roots 60, 229 and 779 have no cyclic
+  // shift, and every root one bit away from one of them has shifts, for each
+  // bit in both directions. Each of the three fills the whole list for one
+  // occasion on each buffer, so a bit of the staging, committed or buffer
+  // copy of any entry that is stuck or inverted starts a job.
+  localparam int SKIP_CYCLES = 500;              // a skipped root, at most
+  localparam int LIST_CYCLES = 64 * SKIP_CYCLES;
+
+  task automatic root_list_bits();
+    int          skipped[3] = '{60, 229, 779};
+    logic [23:0] writes[$];
+    int          jobs_before;
+    int          mark;
+    writes.push_back({REG_SET, 16'h0000});
+    writes.push_back({REG_PREAMBLES, 16'd64});
+    writes.push_back({REG_BEAMS, 16'h0001});
+    writes.push_back({REG_THRESHOLD, 16'd192});
+    writes.push_back({REG_ROOTS, 16'd64});
+    write_list(writes);
+    clear_status();
+    read_jobs(jobs_before);
+    mark = rx_data.size();
+    foreach (skipped[p]) begin
+      writes.delete();
+      for (int i = 0; i < 64; i++) writes.push_back({REG_ROOT_BASE + 8'(i), 16'(skipped[p])});
+      writes.push_back({REG_COMMIT, 16'h0000});
+      write_list(writes);
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        // the occasion two back must have walked its list and freed this buffer
+        if (p > 0) wait_cycles(LIST_CYCLES);
+        send_random_block(3'd0, 2'(buffer));
+      end
+    end
+    wait_cycles(2 * LIST_CYCLES);
+    if (rx_data.size() != mark)
+      fail($sformatf("root list of skipped roots: %0d reports", rx_data.size() - mark));
+    count_jobs("root list of skipped roots", jobs_before, 0);
+    check_status(3'b000, "root list of skipped roots");
+  endtask
+
+  // One block of random samples
+  task automatic send_random_block(logic [2:0] beam, logic [1:0] tag);
+    for (int k = 0; k < SEQ_LEN; k++) begin
+      clk_edge();
+      spec_sample({k == 0, beam, tag, 2'b00, 32'($urandom)}, 2'b00);
+    end
+    clk_edge();
+    spec_idle();
   endtask
 
   // One register of the committed set changed so that the occasion has no
