@@ -1,0 +1,3 @@
+set cell prach_tile
+source flow/tile/port_groups.tcl
+source flow/common/readback.tcl
