@@ -440,6 +440,28 @@ def case_sets_a():
          "SNR -9 dB a sample and beam (noise power 8)."])
 
 
+def case_image_windows():
+    set_type, group, zczc = 0, 0, 0
+    u = 3
+    params = root_params(u, set_type, group, zczc)
+    c = params.shifts
+    rng = np.random.default_rng(1616)
+    picks = [(v, (3 * v + 2) % 12, 1 if v % 2 == 0 else -1) for v in range(params.w)]    # v, delay, frequency
+    signal = [Preamble(u, c[v], delay, frequency=f) for v, delay, f in picks]
+    spectra = spectrum(signal, range(8), 8.0, rng)
+    return Case(
+        "image_windows",
+        "Every cyclic shift of one type A root at once, each peaking in a Doppler image window.",
+        configuration(set_type, group, zczc, 64, 0xFF, 16 * 16, [u]),
+        [OccasionPlan(0, blocks_for(spectra, range(8)))],
+        {(0, v) for v, _, _ in picks},
+        [f"SET type A, format group 0, N_CS = {params.ncs}, THRESHOLD 256 (16.0), ROOT list u = [{u}] "
+         f"(du = {params.du}), C_v = {c}.",
+         "All 18 preambles, preamble v at a delay of (3 v + 2) mod 12 positions with a frequency offset of +1 "
+         "subcarrier for even v and -1 for odd v, so each peaks in its +du or -du image and every entry of the "
+         "search's preamble store reports a delay and kind of an image window.",
+         "SNR -9 dB a sample and beam for each preamble (noise power 8)."])
+
 def case_sets_b():
     set_type, group, zczc = 1, 0, 0
     roots = [5, 19, 11, 9]
@@ -550,7 +572,7 @@ def case_tile_rounding():
 
 CASES = [case_type_a, case_type_b, case_beams, case_noise_only, case_window_edges, case_window_edges_b,
          case_workload, case_ring_write, case_overrun, case_no_job, case_full_scale, case_adjacent,
-         case_sets_a, case_sets_b, case_tile_rounding]
+         case_sets_a, case_sets_b, case_tile_rounding, case_image_windows]
 
 
 # MODEL RUN
