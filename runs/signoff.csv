@@ -11,6 +11,7 @@ prach_tile,period_ns,0.941
 prach_tile,power_mw,32.175
 prach_tile,setup_slack_ns,0.021912
 prach_tile,synth_cells,23599
+prach_tile,tile_aspect_ratio,1.18519
 prach_tile,timed_endpoints,16492
 prach_tile,wire_length_um,180304
 prach_top,bench_cycles,26907
