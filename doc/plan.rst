@@ -1437,6 +1437,77 @@ second list, so the testbench's known misses are kept here.
      - 19 of 20 caught (CI). The tile load's reset stuck at 0 in ``rst ||
        job_start`` is not seen, because valid clears on the first reset edge
        and the SRAM enables have reset priority.
+   * - tile draw ``--seed 1``: mutants 10, 24, 93, 107
+     - 27 of 30 caught and 18 of 20 in control logic. None changes an
+       output. Mutant 10 clears bit 0 of the square sum in
+       ``prach_tile_power.sv`` (line 91) only when that sum is odd, so
+       ``total >> 4`` and the saturation test are the same. Mutant 24 raises
+       set A bank 0's write enable only in reset, while its chip enable is
+       held low. Mutant 93 keeps ``in_frame`` of the tile ring node set after
+       byte 3, which the idle cycle after every frame on the chain clears.
+       Mutant 107 leaves sample 837 instead of 0 in lane 3 of the spectrum
+       buffer's last word, which the load never reads.
+   * - tile draw ``--seed 1``: mutant 30
+     - ``a_i[7]`` stuck at 0 in ``a_i * wi_low`` of twiddle output 3
+       (``prach_fft_twiddle_mult.sv``, line 58) lowers an imaginary product
+       by up to half an LSB. A test at the ports can see it, but no case puts
+       a rounding step of output 3 on a peak's path, as the tones of
+       ``full_scale``'s second occasion do for outputs 1 and 2. Such a tone
+       case is not written yet.
+   * - tile draw ``--seed 2``: mutants 5, 27, 96, 108
+     - 28 of 30 caught and 17 of 20 in control logic (mutant 104, a read
+       byte 2 passed through the tile ring node, is now caught by the
+       nonzero filler of every ring read). Mutant 5 holds bit 1 of
+       ``east_root_occasion`` at 1, which no tile reads and which the top
+       leaves open after the last tile. Mutant 27 writes set A whenever the
+       last tag stage holds stage 2 or 4 (``prach_fft_control.sv``, line
+       173), which outside a write happens only after a ``root_first``
+       inside those stages, and the scheduler never issues one. Mutant 96
+       raises set B's write enable only in reset, with its chip enable low.
+       Mutant 108 lets a start byte count as a frame byte, which matters only
+       while ``in_frame`` is set at a frame start, and the idle cycle between
+       frames on the chain clears it.
+   * - top draw ``--seed 1``: mutants 18, 94, 95, 108, 110
+     - 26 of 30 caught and 16 of 20 in control logic (mutant 16, bit 1 of
+       committed root entry 28 stuck at 1, is now caught by the root list
+       walk of run 7). None changes an output. Mutant 18 holds bit 9 of the
+       search's ``fetch_delay`` at 0, and a window holds at most 290 bins
+       (N_CS = 237), so the delay is always below 512. Mutant 94 clears bit
+       4 of ``starts_left - 1`` in the +2du engine, which only type B uses,
+       and a type B root has at most 11 shifts. Mutants 95 and 108 make the
+       clear of ``dbb_start`` at a parameter start happen in every idle cycle
+       or never; the scheduler takes the parameters in the cycle of done,
+       and ``dbb_start`` is read only when ``nbb_shift`` is above 0, which
+       recomputes it. Mutant 110 keeps tile 4's FFT tag clock running, and
+       the tag registers then hold the same stage as when it stops.
+   * - top draw ``--seed 1``: mutants 5, 7
+     - Mutant 5 inverts bit 5 of ``ii_low`` in tile 6's load multiply
+       (``prach_tile_conj_mult.sv``, line 45), and mutant 7 holds bit 4 of
+       ``ii_low`` of tile 7's twiddle output 3 at 0
+       (``prach_fft_twiddle_mult.sv``, line 52). Each moves one product by
+       less than an LSB, and only beam 0 carries a spectrum built next to
+       the load's rounding steps (``tile_rounding``), while no case puts an
+       output 3 rounding step on a peak's path. A test at the ports can see
+       both with such spectra on every beam, which are not written yet.
+   * - top draw ``--seed 2``: mutants 13, 23, 29, 94, 97, 106
+     - 26 of 30 caught and 17 of 20 in control logic (mutant 24, bit 5 of
+       the delay in store entry 4 inverted, is now caught by
+       ``image_windows`` in run 11). Mutant 13 stops a write from clearing
+       tile 6's ``STATUS``, whose misalignment bit no input at the ports
+       sets, because the top starts the sum stream in step with the readout
+       windows and a reset clears the bit in every tile. Mutant 23 lets the
+       ring sender pop a word while a frame is still leaving, which needs two
+       words in the receive FIFO, and at the legal rate of one frame per five
+       ``ring_clk`` cycles the core sends each frame long before the next
+       arrives. Mutant 29 makes every read of tile 3's set A bank 1 also
+       write, but the read returns the old word and the next stage or load
+       rewrites every spoiled word before it is read. Mutant 94 blocks an
+       update of ``active_v`` in the zone scan, where the stream's branch
+       that takes over does not assign it either. Mutant 97 turns tile 1's
+       profile reads into writes of a stale power, and each bin is read once
+       a job and written again by the next job's last stage before its next
+       read. Mutant 106 changes the reset value of the FFT butterfly
+       counter, which every stage start sets to 0 before use.
    * - adjacent preambles, strong signal
      - From 7 dB above a receiver-set threshold the first sidelobe of a
        zero-delay peak, in the neighbour window's second-to-last bin, gives a
