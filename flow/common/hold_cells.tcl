@@ -31,8 +31,9 @@ proc signal_pins {inst output} {
   return $pins
 }
 
+# Names are written as the timer prints them, without the database's escapes.
 proc pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 # HOLD CELLS OF THE EARLIER STAGE
