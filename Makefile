@@ -199,25 +199,54 @@ signoff:
 	RELEASE=$(RELEASE) bash scripts/signoff.sh
 
 # HAND-OFF VIEWS
-# Taken from the last make signoff: each level's GDS, netlist, SPEF per corner and constraints,
-# the tile's abstract and timing views, and the flat timing reports.
+# Built from the last make signoff and the flat timing run beside it: both GDS files, each level's
+# abstract, timing views at three corners with their clock insertion and read-back, netlist, SPEF
+# per corner, source and resolved SDC, the flat timing reports and the tile port budget table.
 HANDOFF ?= build/handoff
 HANDOFF_TILE_RUN ?= build/signoff/prach_tile
 HANDOFF_TOP_RUN ?= build/signoff/prach_top
-.PHONY: handoff
-handoff:
+HANDOFF_FLAT_RUN ?= $(FLAT_BUILD)/timing
+include flow/top/handoff.mk
+
+HANDOFF_INPUTS = \
+  $(foreach file,prach_tile.gds prach_tile.lef 5_2_route.odb 5_2_route.spef 5_2_route.v,$(TILE_BUILD)/$(file)) \
+  $(foreach corner,$(VIEW_CORNERS),$(TILE_BUILD)/prach_tile_$(corner).lib) \
+  $(foreach file,prach_top.gds detail_route.odb detail_route.spef detail_route.v,$(TOP_BUILD)/$(file)) \
+  $(foreach run,$(HANDOFF_TILE_RUN) $(HANDOFF_TOP_RUN),$(run)/report.json $(run)/layout/final.v \
+    $(foreach tag,SS TT FF,$(run)/parasitics/$(tag).spef $(run)/timing/func/$(tag)/sta.tsv)) \
+  $(foreach file,flat_timing.rpt flat_timing.csv flat_skew.csv func_SS.tsv,$(HANDOFF_FLAT_RUN)/$(file)) \
+  $(foreach mode,$(HANDOFF_MODES),constraints/prach_tile_$(mode).sdc constraints/prach_top_$(mode).sdc) \
+  signoff/prach_top.bumps.toml
+
+.PHONY: handoff handoff-inputs
+handoff-inputs:
+	@missing=0; for path in $(HANDOFF_INPUTS); do \
+	  if [ ! -s $$path ]; then echo "handoff: missing input $$path"; missing=1; fi; done; \
+	  if [ $$missing = 1 ]; then echo "handoff: run make signoff first, which also times both levels flat into $(HANDOFF_FLAT_RUN)"; exit 1; fi
+
+handoff: handoff-inputs
+	$(MAKE) --no-print-directory top-views view-readback handoff-sdc port-budgets
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/prach_tile $(HANDOFF)/prach_top $(HANDOFF)/flat
-	cp $(TILE_BUILD)/prach_tile.gds $(TILE_BUILD)/prach_tile.lef $(TILE_BUILD)/prach_tile_slow.lib \
-	  $(TILE_BUILD)/prach_tile_typical.lib $(TILE_BUILD)/prach_tile_fast.lib constraints/prach_tile_func.sdc \
-	  constraints/prach_tile_shift.sdc $(HANDOFF)/prach_tile/
+	cp $(TILE_BUILD)/prach_tile.gds $(TILE_BUILD)/prach_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE_BUILD)/prach_tile_$(corner).lib \
+	  $(TILE_BUDGETS_DIR)/prach_tile_$(corner).clock.rpt) $(HANDOFF)/prach_tile/
 	cp $(HANDOFF_TILE_RUN)/layout/final.v $(HANDOFF)/prach_tile/prach_tile.v
-	for corner in SS TT FF; do cp $(HANDOFF_TILE_RUN)/parasitics/$$corner.spef $(HANDOFF)/prach_tile/prach_tile_$$corner.spef; done
-	cp $(TOP_BUILD)/prach_top.gds constraints/prach_top_func.sdc constraints/prach_top_shift.sdc $(HANDOFF)/prach_top/
+	cp $(TOP_BUILD)/prach_top.gds $(TOP_VIEWS_DIR)/prach_top.lef $(TOP_VIEWS_DIR)/prach_top.pins.rpt \
+	  $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS_DIR)/prach_top_$(corner).lib $(TOP_VIEWS_DIR)/prach_top_$(corner).clock.rpt) \
+	  $(HANDOFF)/prach_top/
 	cp $(HANDOFF_TOP_RUN)/layout/final.v $(HANDOFF)/prach_top/prach_top.v
-	for corner in SS TT FF; do cp $(HANDOFF_TOP_RUN)/parasitics/$$corner.spef $(HANDOFF)/prach_top/prach_top_$$corner.spef; done
-	cp $(FLAT_BUILD)/timing/flat_timing.rpt $(FLAT_BUILD)/timing/flat_timing.csv $(FLAT_BUILD)/timing/flat_skew.csv $(HANDOFF)/flat/
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	for level in tile top; do \
+	  run=$$( [ $$level = tile ] && echo $(HANDOFF_TILE_RUN) || echo $(HANDOFF_TOP_RUN) ); \
+	  for corner in SS TT FF; do cp $$run/parasitics/$$corner.spef $(HANDOFF)/prach_$$level/prach_$${level}_$$corner.spef; done; \
+	  for mode in $(HANDOFF_MODES); do \
+	    cp constraints/prach_$${level}_$$mode.sdc $(HANDOFF)/prach_$$level/; \
+	    cp $(SDC_BUILD)/prach_$${level}_$$mode.sdc $(HANDOFF)/prach_$$level/prach_$${level}_$$mode.resolved.sdc; done; \
+	  cp $(READBACK_DIR)/prach_$${level}_readback.rst $(READBACK_DIR)/prach_$${level}_readback.csv $(HANDOFF)/prach_$$level/; \
+	done
+	cp $(HANDOFF_FLAT_RUN)/flat_timing.rpt $(HANDOFF_FLAT_RUN)/flat_timing.csv $(HANDOFF_FLAT_RUN)/flat_skew.csv \
+	  $(VIEWS_BUILD)/tile_port_budgets.rst $(VIEWS_BUILD)/tile_port_budgets.csv $(HANDOFF)/flat/
+	cp $(SDC_BUILD)/sdc_compare.rst $(SDC_BUILD)/sdc_compare.csv $(HANDOFF)/
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 
 # SIMULATION CHECKS
 include tools/own_checks.mk
