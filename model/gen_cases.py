@@ -32,6 +32,8 @@ TONE_SEED = 45977
 TILE_ROUNDING_REPORTS = {(0, 0), (0, 1), (1, 10)}
 EDGE_THRESHOLD = 16 * 198
 EDGE_TONES = ((182, 8), (906, 13), (597, 8804), (85, 11908), (420, 5), (861, 477), (81, 10978))   # beams 1 to 7
+OUTPUT3_TONES = ((839, 16884), (557, 6499), (189, 6329), (333, 18664), (691, 9277), (399, 14258), (782, 6323),
+                 (619, 18632))   # beams 0 to 7
 
 
 @dataclass
@@ -488,13 +490,13 @@ def case_sets_b():
 
 
 # BEAM-0 STIMULI NEAR A ROUNDING STEP
-def load_step_spectrum(u, level):
+def load_step_spectrum(u, level, clear_bits=(4,)):
     """Spectrum whose load is about `level` (real) at every subcarrier.
 
     Each sample is moved by at most 24 LSBs so that PI lies less than 16 below
-    a step of rnd(PI, 10) and bit 4 of YI * (RI mod 64) is clear. An error of
-    one in that bit of the load's partial products then moves ZI by one on
-    nearly every subcarrier, and bin 0 by about 0.8.
+    a step of rnd(PI, 10) and the clear_bits of YI * (RI mod 64) are clear. An
+    error of one in such a bit of the load's partial products then moves ZI by
+    one on nearly every subcarrier, and bin 0 by about 0.8.
     """
     root_i, root_q = root_spectrum(u)
     steps = np.arange(-24, 25)
@@ -508,7 +510,9 @@ def load_step_spectrum(u, level):
         grid_i = grid_i.ravel().astype(np.int64)
         grid_q = grid_q.ravel().astype(np.int64)
         product = grid_i * ri + grid_q * rq
-        usable = ((product + 512) % 1024 >= 1008) & ((grid_i * (ri & 63) >> 4) & 1 == 0)
+        usable = (product + 512) % 1024 >= 1008
+        for bit in clear_bits:
+            usable &= (grid_i * (ri & 63) >> bit) & 1 == 0
         cost = np.where(usable, (grid_i - target_i) ** 2 + (grid_q - target_q) ** 2, np.inf)
         best = int(np.argmin(cost))
         if np.isfinite(cost[best]):
@@ -570,9 +574,39 @@ def case_tile_rounding():
          "well."])
 
 
+def case_tile_steps(case_beams=8):
+    u = 3
+    params = root_params(u, 0, 0, 0)
+    windows = WindowMap(params, params.w)
+    step = load_step_spectrum(u, LOAD_STEP_LEVEL, clear_bits=(4, 5))
+    step_blocks = [Block(beam, *step) for beam in range(8)]
+    tone_blocks = [Block(beam, *tone_spectrum(u, b, seed)) for beam, (b, seed) in enumerate(OUTPUT3_TONES)]
+    tone_text = "; ".join(f"beam {beam}: bin {b}, seed {seed}, {window_name(windows.owner[b])}"
+                          for beam, (b, seed) in enumerate(OUTPUT3_TONES))
+    return Case(
+        "tile_steps",
+        "Every beam next to a rounding step: the load on all tiles, then twiddle products of butterfly output 3.",
+        configuration(0, 0, 0, 64, 0xFF, EDGE_THRESHOLD, [u]),
+        [OccasionPlan(0, step_blocks),
+         OccasionPlan(1, tone_blocks, gap=job_gap(1))],
+        {(0, 0), (0, 1)} | {(1, windows.owner[b][0]) for b, _ in OUTPUT3_TONES[:case_beams]},
+        [f"SET type A, format group 0, N_CS = {params.ncs}, THRESHOLD {EDGE_THRESHOLD} ({EDGE_THRESHOLD / 16:.1f}), "
+         f"ROOT list u = [{u}], C_v = {params.shifts}.",
+         f"Occasion 0: every beam carries one load-step spectrum, its load about {LOAD_STEP_LEVEL:,} (real) on "
+         "every subcarrier, with nearly every PI less than 16 below a step of rnd(PI, 10) and bits 4 and 5 of "
+         "YI * (RI mod 64) clear, so that an error of 16 or 32 in the load's low partial product of any tile "
+         "moves that tile's bin 0 by one and the sum by more than 4,096.",
+         "Occasion 1: every beam is one tone at the edge of full scale (as in full_scale's second occasion) at a "
+         "bin whose path takes butterfly output 3 with a twiddle in some stage, each in a window of its own "
+         "preamble. Each bin and seed was picked from a search in which lowering the imaginary product of "
+         "output 3 by 128 times the low byte of WI where bit 7 of the butterfly sum is set (beams 0 to 6), or "
+         "by 16 where bit 4 of that sum times the low byte is set (beam 7), moved the bin by one LSB: "
+         + tone_text + "."])
+
 CASES = [case_type_a, case_type_b, case_beams, case_noise_only, case_window_edges, case_window_edges_b,
          case_workload, case_ring_write, case_overrun, case_no_job, case_full_scale, case_adjacent,
-         case_sets_a, case_sets_b, case_tile_rounding, case_image_windows]
+         case_sets_a, case_sets_b, case_tile_rounding, case_image_windows,
+         case_tile_steps]
 
 
 # MODEL RUN
@@ -768,7 +802,7 @@ def main():
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
     for make in CASES:
-        case = make()
+        case = make(args.num_beams) if make is case_tile_steps else make()
         if args.names and case.name not in args.names:
             continue
         folder = args.out / case.name
