@@ -76,7 +76,7 @@
       "+test=resets +cases=type_a",
       "+test=adjacent +cases=adjacent,window_edges,window_edges_b +sent0=1:0,7:0,13:0 +sent1=0:0,1:14,5:0,10:14,17:14 +sent2=0:0,2:14,4:0,5:14",
       "+test=workload +cases=workload",
-      "+test=detect +cases=sets_a,sets_b,tile_rounding,image_windows"
+      "+test=detect +cases=sets_a,sets_b,tile_rounding,image_windows,tile_steps"
     ],
     "instance": "dut.u_tile[0]"
   },
