@@ -1438,22 +1438,17 @@ second list, so the testbench's known misses are kept here.
        job_start`` is not seen, because valid clears on the first reset edge
        and the SRAM enables have reset priority.
    * - tile draw ``--seed 1``: mutants 10, 24, 93, 107
-     - 27 of 30 caught and 18 of 20 in control logic. None changes an
-       output. Mutant 10 clears bit 0 of the square sum in
-       ``prach_tile_power.sv`` (line 91) only when that sum is odd, so
+     - 27 of 30 caught and 18 of 20 in control logic (mutant 30, a twiddle
+       product bit of butterfly output 3, is now caught by ``tile_steps`` in
+       run 11). None changes an output. Mutant 10 clears bit 0 of the
+       square sum in ``prach_tile_power.sv`` (line 91) only when that sum is
+       odd, so
        ``total >> 4`` and the saturation test are the same. Mutant 24 raises
        set A bank 0's write enable only in reset, while its chip enable is
        held low. Mutant 93 keeps ``in_frame`` of the tile ring node set after
        byte 3, which the idle cycle after every frame on the chain clears.
        Mutant 107 leaves sample 837 instead of 0 in lane 3 of the spectrum
        buffer's last word, which the load never reads.
-   * - tile draw ``--seed 1``: mutant 30
-     - ``a_i[7]`` stuck at 0 in ``a_i * wi_low`` of twiddle output 3
-       (``prach_fft_twiddle_mult.sv``, line 58) lowers an imaginary product
-       by up to half an LSB. A test at the ports can see it, but no case puts
-       a rounding step of output 3 on a peak's path, as the tones of
-       ``full_scale``'s second occasion do for outputs 1 and 2. Such a tone
-       case is not written yet.
    * - tile draw ``--seed 2``: mutants 5, 27, 96, 108
      - 28 of 30 caught and 17 of 20 in control logic (mutant 104, a read
        byte 2 passed through the tile ring node, is now caught by the
@@ -1468,9 +1463,11 @@ second list, so the testbench's known misses are kept here.
        while ``in_frame`` is set at a frame start, and the idle cycle between
        frames on the chain clears it.
    * - top draw ``--seed 1``: mutants 18, 94, 95, 108, 110
-     - 26 of 30 caught and 16 of 20 in control logic (mutant 16, bit 1 of
+     - 26 of 30 caught and 16 of 20 in control logic. Mutant 16, bit 1 of
        committed root entry 28 stuck at 1, is now caught by the root list
-       walk of run 7). None changes an output. Mutant 18 holds bit 9 of the
+       walk of run 7, and mutants 5 and 7, low partial product bits of tile
+       6's load and tile 7's output 3 twiddle, by ``tile_steps`` in run 11.
+       None of the rest changes an output. Mutant 18 holds bit 9 of the
        search's ``fetch_delay`` at 0, and a window holds at most 290 bins
        (N_CS = 237), so the delay is always below 512. Mutant 94 clears bit
        4 of ``starts_left - 1`` in the +2du engine, which only type B uses,
@@ -1480,15 +1477,6 @@ second list, so the testbench's known misses are kept here.
        and ``dbb_start`` is read only when ``nbb_shift`` is above 0, which
        recomputes it. Mutant 110 keeps tile 4's FFT tag clock running, and
        the tag registers then hold the same stage as when it stops.
-   * - top draw ``--seed 1``: mutants 5, 7
-     - Mutant 5 inverts bit 5 of ``ii_low`` in tile 6's load multiply
-       (``prach_tile_conj_mult.sv``, line 45), and mutant 7 holds bit 4 of
-       ``ii_low`` of tile 7's twiddle output 3 at 0
-       (``prach_fft_twiddle_mult.sv``, line 52). Each moves one product by
-       less than an LSB, and only beam 0 carries a spectrum built next to
-       the load's rounding steps (``tile_rounding``), while no case puts an
-       output 3 rounding step on a peak's path. A test at the ports can see
-       both with such spectra on every beam, which are not written yet.
    * - top draw ``--seed 2``: mutants 13, 23, 29, 94, 97, 106
      - 26 of 30 caught and 17 of 20 in control logic (mutant 24, bit 5 of
        the delay in store entry 4 inverted, is now caught by
