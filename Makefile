@@ -70,7 +70,7 @@ $(eval $(call tile_stage,detail_place,3_4_detail_place,$(TILE_BUILD)/3_3_repair.
 # CLOCK TREE AND ROUTING
 # Both corners are loaded from here on.
 include tools/late_stages.mk
-LATE_INPUTS := flow/tile/corners.tcl flow/tile/settings_late.tcl tools/hooks/late_checks.tcl tools/late_stages.mk
+LATE_INPUTS := flow/tile/corners.tcl flow/tile/settings_late.tcl tools/hooks/late_checks.tcl tools/late_stages.mk tools/late_settings.tcl
 
 run_late_stage = mkdir -p $(TILE_BUILD)/logs && \
   FLOW_BUILD=$(TILE_BUILD) FLOW_SDC=$(TILE_SDC) FLOW_SETTINGS=$(TILE_SETTINGS) FLOW_STAGE=$(1) \
@@ -89,7 +89,7 @@ $(TILE_BUILD)/$(2).odb: $(TILE_BUILD)/stamps/$(2)
 tile-$(subst _,-,$(1)): $(TILE_BUILD)/$(2).odb
 endef
 
-$(eval $(call late_stage,cts,4_1_cts,$(TILE_BUILD)/3_4_detail_place.odb))
+$(eval $(call late_stage,cts,4_1_cts,$(TILE_BUILD)/3_4_detail_place.odb flow/tile/scan_reorder.tcl))
 $(eval $(call late_stage,global_route,5_1_grt,$(TILE_BUILD)/4_1_cts.odb))
 $(eval $(call late_stage,detail_route,5_2_route,$(TILE_BUILD)/5_1_grt.odb))
 

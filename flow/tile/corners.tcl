@@ -49,6 +49,19 @@ proc open_corner_stage {name} {
   set_wire_rc -clock -layer M5
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
   set_dont_use $::dont_use_cells
+  if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
+    uplevel #0 [list source $::env(FLOW_TOOL_SETTINGS)]
+  }
+}
+
+# Hold repair with the margin of settings_late.tcl. Switches of the router's own that choose which ends to
+# pad come from its settings file, as hold_repair_options.
+proc repair_hold {margin} {
+  set options {}
+  if {[info exists ::hold_repair_options]} {
+    set options $::hold_repair_options
+  }
+  repair_timing -hold -hold_margin $margin {*}$options
 }
 
 # Clock arrival at a pin, midway between early and late, in ps.

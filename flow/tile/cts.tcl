@@ -96,6 +96,8 @@ dict for {name entry} $sram_gates {
   puts [format "SRAM %s: gate %s, %d registers, skew %.1f ps as balanced, %.1f ps now" $name [$best getName] [llength $registers] $first_gap $best_gap]
 }
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the registers' mean arrival, which the SDC reads once the tree is built.
 set ::clock_tree_built 1
@@ -113,7 +115,7 @@ unset_dont_use $hold_cells
 # Shift paths run from each flop's output into its neighbour's scan input, so hold is repaired with
 # scan_en free; the func mode's case analysis would hide them.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $::dont_use_cells
 puts "hold repair added [expr {[llength [$block getInsts]] - $before}] cells, [expr {[hold_cell_count] - $hold_cells_before}] of them HB cells"

@@ -15,15 +15,21 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_grt.congestion.rpt -verbose
 
 # REPAIR ON ROUTED WIRES
+# The port budgets count from the registers' mean arrival, so the SDC is read again once the routed
+# wires are estimated, as sign-off reads it after extraction.
+estimate_parasitics -global_routing
+read_constraints
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_corner_stage 5_1_grt.before_repair none
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
 unset_dont_use $hold_cells
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 # The scan_en tree is repaired on routed wires too, with a margin, since hold cells load its far ends.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_hold $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $::dont_use_cells
 detailed_placement

@@ -6,7 +6,7 @@ set corners {slow fast}
 
 # TIMING REPAIR
 set setup_margin 10
-set hold_margin 12                 ;# sign-off read hold 4 to 6 ps worse than the flow on this kit
+set hold_margin 16                 ;# worst optimism of the global route estimate at sign-off, 12 ps, and 4 ps kept
 set slew_margin 10                ;# percent
 set cap_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}

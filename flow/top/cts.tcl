@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 open_corner_stage place
 set block [ord::get_db_block]
-set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # CLOCK TREE
 # Each tile's clk pin is a sink that carries the insertion delay of the tile's timing view, so the
@@ -21,9 +20,7 @@ report_clock_tree cts.pre_repair
 # TIMING REPAIR
 repair_timing -setup -setup_margin 10
 set before [llength [$block getInsts]]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 12
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+repair_hold
 puts "hold repair added [expr {[llength [$block getInsts]] - $before}] cells"
 repair_timing -setup -setup_margin 10
 

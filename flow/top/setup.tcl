@@ -85,6 +85,23 @@ proc open_corner_stage {name} {
   read_constraints
   set_wire_rc -clock -layer M5
   set_layers
+  if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
+    uplevel #0 [list source $::env(FLOW_TOOL_SETTINGS)]
+  }
+}
+
+# Hold repair, with the hold cells free for it alone. Switches of the router's own that choose which ends
+# to pad come from its settings file, as hold_repair_options.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_margin 16                 ;# worst optimism of the global route estimate at sign-off, 11 ps, and 4 ps kept
+proc repair_hold {} {
+  set options {}
+  if {[info exists ::hold_repair_options]} {
+    set options $::hold_repair_options
+  }
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $::hold_margin {*}$options
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 }
 
 proc save_stage {name} {

@@ -23,7 +23,7 @@ top-detail-route: $(TOP_BUILD)/detail_route.odb
 top-gds: $(TOP_BUILD)/prach_top.gds
 
 # Each stage runs again only when the content of its inputs changes, as the tile's stages do.
-TOP_INPUTS = flow/top/setup.tcl constraints/prach_top_func.sdc tools/top.mk tools/hooks/top_checks.tcl
+TOP_INPUTS = flow/top/setup.tcl constraints/prach_top_func.sdc tools/top.mk tools/hooks/top_checks.tcl tools/late_settings.tcl
 
 $(TOP_BUILD)/stamps/synth: FORCE
 	@$(call stamp,$(TOP_RTL) $(wildcard $(TILE_LIB)) tools/synth_top.tcl tools/top.mk constraints/prach_top_func.sdc)
