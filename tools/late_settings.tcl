@@ -1,0 +1,12 @@
+# Settings of laypnr's own for the stages from the clock tree on, sourced once each stage has opened its
+# database.
+
+# Hold repair pads only the ends that miss its margin. By default it also pads ends that meet the margin
+# narrowly, which at global route more than doubled the tile's hold cells.
+set ::hold_repair_options -hold_missed_only
+
+# Wire estimates foretell the extraction, so that the last hold repair, at global route, sees the clock
+# and long input wires as sign-off will.
+if {$::env(FLOW_STAGE) eq "global_route"} {
+  set_extraction_rules_file $::platform/rcx_patterns.rules
+}
