@@ -1,31 +1,31 @@
 name,figure,value
 prach_tile,bench_cycles,26907
 prach_tile,bench_root_cycles,2400
-prach_tile,cell_area_um2,3962.45
+prach_tile,cell_area_um2,3916.57
 prach_tile,core_area_um2,21275.6
 prach_tile,die_area_um2,21600
 prach_tile,excepted_endpoints,0
 prach_tile,exceptions,2
-prach_tile,hold_slack_ns,0.011587
+prach_tile,hold_slack_ns,0.00547
 prach_tile,period_ns,0.941
-prach_tile,power_mw,32.175
-prach_tile,setup_slack_ns,0.021912
+prach_tile,power_mw,32.1638
+prach_tile,setup_slack_ns,0.027144
 prach_tile,synth_cells,23599
 prach_tile,tile_aspect_ratio,1.18519
 prach_tile,timed_endpoints,16492
-prach_tile,wire_length_um,180304
+prach_tile,wire_length_um,178031
 prach_top,bench_cycles,26907
 prach_top,bench_root_cycles,2400
-prach_top,cell_area_um2,5186.82
+prach_top,cell_area_um2,5105.81
 prach_top,core_area_um2,205937
 prach_top,die_area_um2,209279
 prach_top,excepted_endpoints,328
 prach_top,exceptions,14
-prach_top,hold_slack_ns,0.011034
+prach_top,hold_slack_ns,0.011499
 prach_top,max_delays_ns,0.941
 prach_top,period_ns,0.941
 prach_top,power_mw,264.422
-prach_top,setup_slack_ns,0.043563
+prach_top,setup_slack_ns,0.029948
 prach_top,synth_cells,24229
 prach_top,timed_endpoints,35690
-prach_top,wire_length_um,210248
+prach_top,wire_length_um,206540
