@@ -1448,11 +1448,15 @@ second list, so the testbench's known misses are kept here.
        held low. Mutant 93 keeps ``in_frame`` of the tile ring node set after
        byte 3, which the idle cycle after every frame on the chain clears.
        Mutant 107 leaves sample 837 instead of 0 in lane 3 of the spectrum
-       buffer's last word, which the load never reads.
-   * - tile draw ``--seed 2``: mutants 5, 27, 96, 108
+       buffer's last word, which the load never reads. A rerun of the draw
+       with the new checks catches 28 of 30 and 18 of 20.
+   * - tile draw ``--seed 2``: mutants 5, 27, 96, 105, 108
      - 28 of 30 caught and 17 of 20 in control logic (mutant 104, a read
        byte 2 passed through the tile ring node, is now caught by the
-       nonzero filler of every ring read). Mutant 5 holds bit 1 of
+       nonzero filler of every ring read). Mutant 105 holds the clock gate
+       of set A bank 1 open, while the macro's own chip enable is unchanged,
+       so it changes power only. Sign-off sets it aside in one run and leaves
+       it a survivor in another, when its analysis does not finish. Mutant 5 holds bit 1 of
        ``east_root_occasion`` at 1, which no tile reads and which the top
        leaves open after the last tile. Mutant 27 writes set A whenever the
        last tag stage holds stage 2 or 4 (``prach_fft_control.sv``, line
@@ -1461,7 +1465,8 @@ second list, so the testbench's known misses are kept here.
        raises set B's write enable only in reset, with its chip enable low.
        Mutant 108 lets a start byte count as a frame byte, which matters only
        while ``in_frame`` is set at a frame start, and the idle cycle between
-       frames on the chain clears it.
+       frames on the chain clears it. A rerun of the draw with the new
+       checks catches 28 of 30 and 17 of 20.
    * - top draw ``--seed 1``: mutants 18, 94, 95, 108, 110
      - 26 of 30 caught and 16 of 20 in control logic. Mutant 16, bit 1 of
        committed root entry 28 stuck at 1, is now caught by the root list
@@ -1476,7 +1481,8 @@ second list, so the testbench's known misses are kept here.
        or never; the scheduler takes the parameters in the cycle of done,
        and ``dbb_start`` is read only when ``nbb_shift`` is above 0, which
        recomputes it. Mutant 110 keeps tile 4's FFT tag clock running, and
-       the tag registers then hold the same stage as when it stops.
+       the tag registers then hold the same stage as when it stops. A rerun
+       of the draw with the new checks catches 29 of 30 and 16 of 20.
    * - top draw ``--seed 2``: mutants 13, 23, 29, 94, 97, 106
      - 26 of 30 caught and 17 of 20 in control logic (mutant 24, bit 5 of
        the delay in store entry 4 inverted, is now caught by
@@ -1495,7 +1501,8 @@ second list, so the testbench's known misses are kept here.
        profile reads into writes of a stale power, and each bin is read once
        a job and written again by the next job's last stage before its next
        read. Mutant 106 changes the reset value of the FFT butterfly
-       counter, which every stage start sets to 0 before use.
+       counter, which every stage start sets to 0 before use. A rerun of the
+       draw with the new checks catches 27 of 30 and 17 of 20.
    * - adjacent preambles, strong signal
      - From 7 dB above a receiver-set threshold the first sidelobe of a
        zero-delay peak, in the neighbour window's second-to-last bin, gives a
