@@ -96,6 +96,7 @@ $(eval $(call late_stage,detail_route,5_2_route,$(TILE_BUILD)/5_1_grt.odb))
 # TIMING VIEWS AND GDS
 # Each corner's view comes from a session of its own.
 VIEW_CORNERS := slow typical fast
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(TILE_BUILD)/stamps/views_$(corner))
 .PHONY: tile-views tile-gds tile-route-pictures tile-route-signoff
 tile-views: $(foreach corner,$(VIEW_CORNERS),$(TILE_BUILD)/prach_tile_$(corner).lib)
 
