@@ -939,10 +939,10 @@ channels of 12 um, the 12 um channel to the top column, a 24 um column and
 of top cells (16,000 at the tile's cell size), about 30% of its area, and
 leaves room for the buses to tiles 0 and 7.
 
-The routed top (run top-08) holds 30,444 cells in its column and channel rows,
-2,880 of them hold cells, over 15,696 um² of rows. Global routing left no
-overflow, and detailed routing on M2 to M7 no marker. Signals use M7 for
-12,385 of 210,247 um of wire, mostly over the tiles.
+The routed top (run top-11) holds 29,062 cells in its column and channel rows,
+1,522 of them HB hold cells, over 15,696 um² of rows. Detailed routing on M2
+to M7 left no violation, and signals use M7 for 9,766 of 206,540 um of wire,
+mostly over the tiles.
 
 Top clock tree
 ~~~~~~~~~~~~~~
@@ -984,7 +984,25 @@ Timing plan
   The fakerams need 50 ps of hold at all corners, and the stock macro tree
   spread 14 scattered SRAM clocks by 165 ps and exhausted hold repair
   (design review, finding 9). Hold repair may use the HB delay cells.
+- Hold is repaired after the tree and at global route, the last time after
+  slew repair, at both levels. The repair pads only the ends that miss a
+  margin of 16 ps, derived below.
 - SLVT is at most 32% of cells.
+
+Hold repair margin. The 8 ps hold uncertainty stands in the flow's slack as
+in sign-off's, so the margin only has to cover the flow's optimism at its last
+repair, which works on the global route estimate. Against sign-off's
+extraction at FF that estimate read up to 9.4 ps optimistic on a tile end and
+10.7 ps on a top end (99th percentile 5.1 and 6.9 ps). With a 12 ps margin the
+tile's worst hold end came out at +0.8 ps in sign-off, so the estimate was
+about 12 ps optimistic there. We take 16 ps, which keeps 4 ps for the placed
+context. The routed tile then holds 851 HB cells and the top 1,522, with
+sign-off hold slack of +5.5 ps and +11.5 ps at FF and setup slack of +27.1 ps
+and +29.9 ps at SS (runs tile-12 and top-11, *Hold cells by cause*, The hold
+margin). These runs checked placement, routing, slack and power. The whole
+sign-off runs tile-13 and top-12 take the same layout. Before, the repair
+also padded ends that met the old margins of 10 to 12 ps narrowly, and the
+levels held 1,952 and 2,880 HB cells (tile-10, top-09).
 
 Clock crossings
 ---------------
@@ -1114,13 +1132,23 @@ budget foresaw, and the tightest hold is the top's scan input into tile 0
 of hold, and inside the top +38.4 and +11.1 ps. Core skew across both levels
 is 64.7 ps at SS and 32.6 ps at FF (limit 100 ps), over 37,245 registers.
 
+A change inside the tile is judged against the tile's own sign-off, not the
+flat run. The flat run's timer takes tied inputs of one cell as switching
+together, which widened an OA332 arc on the tile's worst path from 61.9 to
+68.8 ps, and so reads up to about 7 ps more pessimistic inside the tile. The
+tile's sign-off read +21.9 ps of setup (tile-10) where the flat run read
++19.0 ps (top-08), and under one timer setting the two agree within 0.001 ps
+(*Hold cells by cause*, Correlation between the levels). The flat run stays the judge of the paths
+between tiles and the top.
+
 
 Scan
 ====
 
 Scan is full. SDFH flops are swapped in after the floorplan and stitched by
-location after the first global placement. Chains 0 to 7 run on ``clk``. Chain
-c enters tile 0 straight from ``scan_in[c]``, passes each tile from
+location after the first global placement, and then threaded again by clock
+leaf after the tree at both levels. Chains 0 to 7 run on ``clk``. Chain c
+enters tile 0 straight from ``scan_in[c]``, passes each tile from
 ``west_scan_in[c]`` to ``east_scan_out[c]``, then a band of the top's core
 flops, and leaves at ``scan_out[c]``. Tile 0's scan inputs therefore stay on
 the ports, as in the RTL, and the tiles' pins are the same before and after
@@ -1139,6 +1167,10 @@ because it is balanced to the tiles' insertion. Once the tree is built, each
 top segment of a chain keeps its flops and both ends and is threaded again
 leaf by leaf. On the routed top 7,686 of 8,324 hops stay within one leaf, and
 the top's hold cells fell from 7,163 to 2,344 (runs top-06 and top-07).
+The tile's chains are threaded again after its own tree in the same way,
+each keeping its first and last flop, so the tile's ports and the chain order
+at its boundary stay. Of the tile's 3,639 hops, 3,270 then stay within one
+leaf, against 1,922 when stitched by location alone (run tile-12).
 The chains are 4,647 to 4,660 flops long (455 or 456 in each tile) and chain
 8 holds 268, which the scan shift simulation of the routed top shows
 (``make top-scan-shift``).
@@ -1215,9 +1247,9 @@ hold 225,469 cells, 1,469 above 224,000; seven tiles would hold about
 201,600 and six about 176,300. ``NUM_BEAMS`` therefore stays at 8, and it stays
 nearest while a placed tile holds fewer than about 26,400 cells.
 
-Routed, with the clock trees and hold cells, the tile holds 27,701 cells and
-the top 30,444, 252,052 in all (runs tile-08 and top-08, counted by ``make
-top-targets``, fill, taps and decap left out).
+Routed, with the clock trees and hold cells, the tile holds 26,834 cells and
+the top 29,062, 243,734 in all (runs tile-12 and top-11, fill, taps and decap
+left out).
 
 
 RTL freeze
@@ -1260,7 +1292,8 @@ Bench runs
 The model writes its cases into ``tests/cases/`` (``type_a``, ``type_b``,
 ``window_edges``, ``window_edges_b``, ``beams``, ``noise_only``,
 ``full_scale``, ``adjacent``, ``overrun``, ``no_job``, ``ring_write``,
-``workload``, ``sets_a``, ``sets_b``, ``tile_rounding``). ``full_scale``
+``workload``, ``sets_a``, ``sets_b``, ``tile_rounding``, ``image_windows``,
+``tile_steps``). ``full_scale``
 drives every beam at full scale, so the load and IFFT stage 1 saturate. Its
 second occasion, under a second set (u = 3, N_CS = 15), carries
 ``tile_rounding``'s load-step spectrum on beam 0 and one tone at the edge of
@@ -1271,12 +1304,27 @@ zero delay, one an occasion, 5 dB above ``THRESHOLD`` = 192, and each must
 give exactly one report. ``sets_a`` and ``sets_b`` reach the du ranges A2, B2,
 B4, B5 and B6 (u = 3, 5, 19, 11 and 9). ``tile_rounding`` puts beam 0's load
 products and one IFFT stage-2 product just below a rounding step, with peaks
-large enough that one LSB moves the energy field. The bench
-(``tb/prach_tb.sv``) replays the cases in eleven runs, under 40 s together
-(about 18.5 s of simulation). All eleven pass on the RTL, with
-``bench_root_cycles`` = 2,400. The top's mutants check catches 30 of 30 and 19
-of 20 in control logic, the tile's own draw 27 of 30 and 17 of 20 (run
-tile-10), and coverage reaches 99.0% of lines and 98.1% of branches.
+large enough that one LSB moves the energy field. ``tile_steps`` carries
+these steps to every tile: a load-step spectrum on all eight beams, then one
+tone a beam at a bin whose path takes butterfly output 3 with a twiddle, so
+that one LSB of any tile's load or output-3 twiddle product moves a report.
+``image_windows`` sends all 18 shifts of u = 3 at once, each peaking in a
+Doppler image, so every entry of the search's preamble store reports an image
+window's delay and kind.
+
+The bench (``tb/prach_tb.sv``) replays the cases in eleven runs. Every ring
+read is sent with a nonzero filler in both data bytes, so a node that
+forwards a read's data byte instead of replacing it fails the register
+check. The eleven runs simulate about 1,066 us together, in about 32 s of RTL
+simulation on four threads against the guide of 40 s, and all pass on the RTL
+with ``bench_root_cycles`` = 2,400 (``signoff run --only bench`` on the
+testbench and cases of commit ``2a8c81c``). The top's mutants check catches
+30 of 30 and 19 of 20 in control logic (CI), and the tile's own draw 27 of 30
+and 17 of 20 (run tile-10). Two more draws of each level, rerun with the
+current checks, catch 28 and 28 of 30 in the tile (18 and 17 of 20 in control
+logic) and 29 and 27 of 30 at the top (16 and 17 of 20). Every survivor is
+listed under Known misses. Coverage reaches 99.0% of lines and 98.1% of
+branches (measured before ``image_windows`` and ``tile_steps`` were added).
 
 .. list-table::
    :header-rows: 1
@@ -1306,7 +1354,8 @@ tile-10), and coverage reaches 99.0% of lines and 98.1% of branches.
    * - 5
      - ``ring``, ``ring_write``
      - register map, malformed frames, phases of the two clocks, and
-       configuration written while occasions and jobs run
+       configuration written while occasions and jobs run, with reads
+       carrying a nonzero filler in both data bytes
    * - 6
      - ``reports``, ``workload``
      - random backpressure with every report in order, then ``rpt_ready``
@@ -1315,7 +1364,10 @@ tile-10), and coverage reaches 99.0% of lines and 98.1% of branches.
      - ``occasions``, ``overrun``, ``no_job``, ``workload``
      - back-to-back occasions (busy buffer, dropped), an abandoned
        occasion, an occasion with no job, a third occasion while both
-       buffers are owned, and a tag repeated after a short last beam
+       buffers are owned, a tag repeated after a short last beam, and a
+       walk of every bit of every root list entry, in which three skipped
+       roots fill the list on both buffers and a stuck or inverted bit of
+       the staging, committed or buffer copy turns a skipped root into a job
    * - 8
      - ``resets``, ``type_a``
      - both resets alone and together, at minimum length, from a random
@@ -1331,9 +1383,12 @@ tile-10), and coverage reaches 99.0% of lines and 98.1% of branches.
        ``FIGURE root_cycles`` (mean report spacing of consecutive roots,
        2,400 expected) and gives the activity for power.
    * - 11
-     - ``detect``, ``sets_a``, ``sets_b``, ``tile_rounding``
-     - the restricted-set ranges that the other cases miss, and one-LSB
-       rounding steps of tile 0's load and IFFT
+     - ``detect``, ``sets_a``, ``sets_b``, ``tile_rounding``,
+       ``image_windows``, ``tile_steps``
+     - the restricted-set ranges that the other cases miss, one-LSB
+       rounding steps of tile 0's load and IFFT, every preamble store entry
+       reporting an image window, and the load and output-3 twiddle steps of
+       every tile
 
 Model tests
 -----------
