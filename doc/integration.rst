@@ -8,8 +8,26 @@ quinebaug-prach integration
 west end, where all signal pins sit. The chip places it as a macro, brings
 two clocks, two resets and one supply pair to it, and connects four
 interfaces: the spectrum input and the report output on ``clk``, the
-register ring on ``ring_clk``, and scan. Both levels are signed off (runs
-tile-10 and top-09).
+register ring on ``ring_clk``, and scan. Both levels were signed off whole
+in runs tile-10 and top-09.
+
+The layout flow has changed since, with the RTL unchanged. The tile's scan
+chains are threaded again by clock leaf after the tree, and hold repair at
+both levels pads only the ends that miss a 16 ps margin. The layouts of runs
+tile-12 and top-11 passed sign-off's placement, routing, slack and power
+checks with the figures below. Their whole sign-off runs, tile-13 and top-12,
+take the same layout and had not finished when these figures were taken.
+
+=======================  ==========  ==========  ==========  ==========
+figure                   tile-10     tile-12     top-09      top-11
+=======================  ==========  ==========  ==========  ==========
+cells, routed            27,701      26,834      30,444      29,062
+HB hold cells            1,952       851         2,880       1,522
+setup slack at SS        +21.9 ps    +27.1 ps    +43.6 ps    +29.9 ps
+hold slack at FF         +11.6 ps    +5.5 ps     +11.0 ps    +11.5 ps
+=======================  ==========  ==========  ==========  ==========
+
+With eight tiles the block holds 243,734 cells (252,052 before).
 
 Each figure below names the run that made it (records in ``runs/``).
 Figures that rest on the SRAMs' typical-only timing or power
@@ -102,19 +120,26 @@ top registers on ``clk``                            582.2 to 639.5    332.4 to 3
 registers of both levels on ``clk``                 568.3 to 633.0    329.9 to 362.5    top-08, flat
 skew across both levels (limit 100 ps)              64.7              32.6              top-09, flat
 top registers on ``ring_clk``                       159.8 to 171.9    77.9 to 88.2      top-08
-insertion at clk / ring_clk: from the release run   release run       release run       release run
+mean insertion at the ``clk`` registers             594.5             343.6             top-09 layout
+mean insertion at the ``ring_clk`` registers        140.8             73.2              top-09 layout
 ==================================================  ================  ================  ================
 
-The last row is a placeholder. It will hold the mean insertion at each
-clock pin from the views of the release run.
+The mean insertion of each clock, from which the I/O budgets count, is given
+per corner in the package's clock reports
+(``prach_top/prach_top_{slow,typical,fast}.clock.rpt``), which also name the
+budgets' reference register and give the early and late arrival at each tile
+pin. The release run's package carries its own reports, and those are the
+figures to use. The last two rows are indicative, from the example package
+built on the routed top of top-09 (436.6 and 97.7 ps at TT). The release
+layout differs from it by hold cells only.
 
 The I/O budgets count from the mean arrival of each clock at the block's
 port registers, not from its pin. The chip therefore clocks its interface
-registers at the block's pin time plus that insertion (582 to 640 ps at SS
-on ``clk``, top-08). A chip register clocked later than the mean takes the
-difference out of its budget below. One clocked earlier needs at least the
-difference as minimum delay on its path, because the block's minimum delays
-are 0. Skew inside the block, across both levels, needs nothing from the
+registers at the block's pin time plus that mean insertion (594.5 ps at SS
+on ``clk`` in the top-09 layout). A chip register clocked later than the
+mean takes the difference out of its budget below. One clocked earlier needs
+at least the difference as minimum delay on its path, because the block's
+minimum delays are 0. Skew inside the block, across both levels, needs nothing from the
 chip.
 
 
@@ -183,12 +208,47 @@ both, resets               ``rst_n``, ``ring_rst_n`` to their synchronizers    n
 
 On ``clk`` an input thus leaves the block 941 - 28 - 420 = 493 ps to its
 first register, and an output is due 941 - 28 - 470 = 443 ps after the
-clock. All port paths meet their budgets, since the worst slack of the
-whole run of top-09 is +43.6 ps of setup at SS and +11.0 ps of hold at FF.
+clock. All port paths meet their budgets. The whole run of top-09 read a
+worst slack of +43.6 ps of setup at SS and +11.0 ps of hold at FF, and the
+layout of top-11 reads +29.9 ps and +11.5 ps. There the worst setup path is
+the report handshake, ``rpt_ready`` into ``u_report_queue.rpt_valid``, which
+read +43.6 ps in top-09 only because its reference register was then picked
+on ideal wires.
+
 The reset row is a bound on the wire inside the block. ``scan_en`` is held
 constant in each mode (0 in ``func``, 1 in ``shift``), so neither mode times
 it. It must change only between shift and capture, with the clocks at the
 shift rate.
+
+
+Timing the views
+================
+
+The chip times the block through its Liberty views and the resolved SDC.
+Two rules apply.
+
+- Time the Liberty views under the chip's own OCV derates
+  (``set_timing_derate`` on cell and net delays), never bare. The views'
+  input checks carry the 5% derate, but their output arcs carry none. Timed
+  bare at SS, the tile's outputs read 16 to 21 ps optimistic against the
+  routed tile, and the block's outputs up to 16.8 ps (ring outputs). Under
+  the derates they read 3.5 to 8.0 ps pessimistic in the tile and up to
+  46.9 ps at the top, which is the derate on the clock path that the
+  launching register shares with the budgets' reference register. A view
+  cannot credit it (*Read-back of the prach_tile timing views* and
+  *Read-back of the prach_top timing views*, Derates in the view, tile-10
+  and top-09 layouts).
+- Read the resolved SDC in a session that holds both the slow and the fast
+  corner, as it was written. There each budget refers to the register that
+  the project's SDC picks for both corners at once, and the copy agrees with
+  the project's SDC within 0.1 ps on every port group. With one corner a
+  session, the project's SDC picks each corner's own reference register
+  while the copy keeps the joint one. At the top the copy then reads up to
+  4.9 ps more slack on the ring ports, and 16.7 ps less setup and 5.3 ps
+  less hold on the report outputs at FF. In the tile the two differ by at
+  most 0.7 ps. A chip that times one corner a session must allow for the
+  ring ports' 4.9 ps (*Resolved SDC against the project's SDC*, Sessions
+  with one corner, top-09 and tile-10 layouts).
 
 
 Interface rules
@@ -246,7 +306,10 @@ Register ring.
 Scan
 ====
 
-Scan is full, with SDFH flops stitched by location. Chains 0 to 7 run on
+Scan is full, with SDFH flops stitched by location after the first global
+placement and threaded again by clock leaf after the clock tree at both
+levels. Each tile chain keeps its first flop beside the west edge and its
+last beside the east edge. Chains 0 to 7 run on
 ``clk``. Chain k enters tile 0 from ``scan_in[k]``, passes each tile from
 ``west_scan_in[k]`` to ``east_scan_out[k]``, then a band of the top's flops,
 and leaves at ``scan_out[k]``. Chain 8 holds the top's ``ring_clk`` flops. No
@@ -269,7 +332,9 @@ timing covers. Inside the block ``scan_en`` reaches the tiles through a
 spine of buffers in the central channel, one beside each pair of facing
 tiles. The scan shift simulation of the routed top passes a pattern
 through all nine chains in their traced lengths (top-08, again in top-09),
-and ``shift`` timing met at SS and FF in top-09.
+and ``shift`` timing met at SS and FF in top-09 and top-11. The scan shift
+simulation was not run on the layout of top-11, whose tile chains hold the
+same flops in a new order. It runs in the whole run top-12.
 
 
 Power and supply
@@ -297,6 +362,10 @@ adds for IR drop on top of that Liberty: 2.0 mW per 256x128 and 1.0 mW per
 other SRAM, 16 mW a tile and 128 mW for the block. Without it the workload
 draws about 16.2 mW a tile and 136 mW in all. The top logic figure is the
 total less eight tiles.
+
+The layout of tile-12 draws 32.164 mW against 32.175 mW in tile-10. The
+block's total stays at top-09's until the whole run top-12, because the
+partial run of top-11 leaves the tiles out.
 
 Supply plan
 -----------
@@ -358,8 +427,18 @@ Estimates and what was not checked
   IR check is static with ideal supplies at the bumps.
 - The tile's equivalence is not a full proof. 1,291 of 11,887 compare
   points rest on 20,000 random cycles (tile-10).
-- Inside the tile the flat timing reads +19.0 ps of setup where the tile's
-  sign-off reads +21.9 ps. The 2.9 ps between them was not traced (top-08).
+- Inside the tile the flat timing reads +19.0 ps of setup (top-08) where
+  the tile's sign-off reads +21.9 ps (tile-10). The flat run's timer takes
+  the two tied inputs of one OA332 cell on the worst path as switching
+  together, which widens that arc from 61.9 to 68.8 ps, while sign-off times
+  each input arc alone. Under one timer setting the two levels agree within
+  0.001 ps. The flat figure inside the tile is therefore up to about 7 ps
+  pessimistic, and paths inside the tile are judged on the tile's own
+  sign-off (*Hold cells by cause*, Correlation between the levels).
+- DRC, LVS, IR drop, equivalence and the scan shift simulation were not run
+  on the layouts of tile-12 and top-11, whose partial runs checked
+  placement, routing, slack and power only. The whole runs tile-13 and
+  top-12 run them.
 - Scan is checked by shift simulation and timing only. No test patterns
   were generated and fault coverage was not measured.
 - Only ``NUM_BEAMS`` = 8 is simulated, and four occasions at the minimum
@@ -374,36 +453,58 @@ Hand-off files
 ``make handoff`` copies the views of the last ``make signoff`` into
 ``build/handoff/`` and writes ``SHA256SUMS`` over them. The netlists and
 SPEF files come from each level's whole sign-off run (at present top-09
-and tile-10).
+and tile-10), and the views, reports and resolved SDC from the routed
+levels beside them. The example package in ``build/handoff/`` was built
+from those runs, and the release run's package replaces it.
 The top's netlist instantiates ``prach_tile``, so flat timing reads both
 folders.
 
-==================================================  ===========================================================
-file                                                content
-==================================================  ===========================================================
-``prach_top/prach_top.gds``                         merged layout of the block, tiles included, SRAMs empty
-``prach_top/prach_top.lef``                         abstract of the block: outline, pins and obstructions
-``prach_top/prach_top_{slow,typical,fast}.lib``     timing views of the block at SS, TT and FF
-``prach_top/prach_top.v``                           routed netlist of the top
-``prach_top/prach_top_{SS,TT,FF}.spef``             the top's extracted parasitics per corner
-``prach_top/prach_top_{func,shift}.sdc``            constraints per mode as written
-``prach_top/prach_top_{func,shift}.resolved.sdc``   the same, each budget resolved to a number and a pin
-``prach_tile/prach_tile.gds``                       layout of the tile, SRAMs empty
-``prach_tile/prach_tile.lef``                       abstract of the tile
-``prach_tile/prach_tile_{slow,typical,fast}.lib``   timing views of the tile at SS, TT and FF
-``prach_tile/prach_tile.v``                         routed netlist of the tile
-``prach_tile/prach_tile_{SS,TT,FF}.spef``           the tile's extracted parasitics per corner
-``prach_tile/prach_tile_{func,shift}.sdc``          the tile's constraints per mode
-``flat/flat_timing.rpt``                            flat timing of both levels, both modes at SS and FF
-``flat/flat_timing.csv``                            port budget table: worst flat slack of each tile port
-                                                    group in each placed context, mode and corner
-``flat/flat_skew.csv``                              clock arrival range and skew of the tiles and of both
-                                                    levels
-==================================================  ===========================================================
+=======================================================  ===========================================================
+file                                                     content
+=======================================================  ===========================================================
+``prach_top/prach_top.gds``                              merged layout of the block, tiles included, SRAMs empty
+``prach_top/prach_top.lef``                              abstract of the block: outline, pins and obstructions
+``prach_top/prach_top.pins.rpt``                         the abstract's check: outline, signal pins by layer,
+                                                         supply rectangles at the bumps, obstruction layers
+``prach_top/prach_top_{slow,typical,fast}.lib``          timing views of the block at SS, TT and FF
+``prach_top/prach_top_{slow,typical,fast}.clock.rpt``    clock insertion of the block per corner: early, late and
+                                                         mean arrival at the registers of each clock and at each
+                                                         tile pin, and the budgets' reference registers
+``prach_top/prach_top_readback.{rst,csv}``               read-back of the block's views against the routed top,
+                                                         sign-off and flat timing, with and without derates
+``prach_top/prach_top.v``                                routed netlist of the top
+``prach_top/prach_top_{SS,TT,FF}.spef``                  the top's extracted parasitics per corner (the three
+                                                         files are identical)
+``prach_top/prach_top_{func,shift}.sdc``                 constraints per mode as written
+``prach_top/prach_top_{func,shift}.resolved.sdc``        the same, each budget resolved to a number and a pin
+``prach_tile/prach_tile.gds``                            layout of the tile, SRAMs empty
+``prach_tile/prach_tile.lef``                            abstract of the tile
+``prach_tile/prach_tile_{slow,typical,fast}.lib``        timing views of the tile at SS, TT and FF
+``prach_tile/prach_tile_{slow,typical,fast}.clock.rpt``  clock insertion of the tile's registers per corner and
+                                                         the budgets' reference register
+``prach_tile/prach_tile_readback.{rst,csv}``             read-back of the tile's views against the routed tile
+                                                         and sign-off, with and without derates
+``prach_tile/prach_tile.v``                              routed netlist of the tile
+``prach_tile/prach_tile_{SS,TT,FF}.spef``                the tile's extracted parasitics per corner (identical,
+                                                         as at the top)
+``prach_tile/prach_tile_{func,shift}.sdc``               the tile's constraints per mode
+``prach_tile/prach_tile_{func,shift}.resolved.sdc``      the same, each budget resolved to a number and a pin
+``sdc_compare.{rst,csv}``                                slack of each level, mode and port group under the
+                                                         resolved and the project's SDC, with both corners in
+                                                         one session and with one corner
+``flat/flat_timing.rpt``                                 flat timing of both levels, both modes at SS and FF
+``flat/flat_timing.csv``                                 worst flat slack of each tile port group in each placed
+                                                         context, mode and corner
+``flat/tile_port_budgets.{rst,csv}``                     port budget table: each tile port group's budget beside
+                                                         its worst flat slack in the four contexts, both modes
+``flat/flat_skew.csv``                                   clock arrival range and skew of the tiles and of both
+                                                         levels
+=======================================================  ===========================================================
 
 The SDC as written sources ``/opt/signoff/sdc.tcl`` for the mean clock
 arrival, which exists only where sign-off is installed. Elsewhere the
 resolved SDC is the one to read, since it gives each budget as a number
-against a reference pin on the routed clock tree. The tile port budgets behind
+against a reference pin on the routed clock tree, in a session with both
+corners (Timing the views). The tile port budgets behind
 ``flat_timing.csv`` are in *quinebaug-prach detector specification*, Tile
 port budgets.
