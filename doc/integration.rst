@@ -131,7 +131,8 @@ budgets' reference register and give the early and late arrival at each tile
 pin. The release run's package carries its own reports, and those are the
 figures to use. The last two rows are indicative, from the example package
 built on the routed top of top-09 (436.6 and 97.7 ps at TT). The release
-layout differs from it by hold cells only.
+layout differs from it only by hold cells and the order of the tiles' scan
+chains.
 
 The I/O budgets count from the mean arrival of each clock at the block's
 port registers, not from its pin. The chip therefore clocks its interface
