@@ -23,6 +23,9 @@ tile-07  prach_tile  global route, M2 to M6                 +7.3    0       +12.
 tile-08  prach_tile  detailed route, fill, views, GDS       +11.9   0       +11.4   0           0           3,963 um2, sign-off +21.9 ps / +11.6    `tile_06_routed.rst`_
 tile-09  prach_tile  first whole sign-off run               +21.9   0       +11.6   0           0           IR 0.17% VDD, 0.16% VSS at TT           `tile_09_signoff.rst`_
 tile-10  prach_tile  whole sign-off run, SIGNOFF PASS       +21.9   0       +11.6   0           0           mutants 27 of 30, 17 of 20              `tile_10_signoff.rst`_
+tile-11  prach_tile  clean make signoff at 8f13f38, FAIL    +21.9   0       +11.6   0           0           record lacked tile_aspect_ratio         `release_1_0.rst`_
+tile-12  prach_tile  scan order by leaf, hold pads misses   +27.1   0       +5.5    0           not run     3,917 um2 of cells, 851 hold cells      `hold_cells.rst`_
+tile-13  prach_tile  release run at e3c375d, SIGNOFF PASS   +27.1   0       +5.5    0           0           IR 0.17%, mutants 27 of 30, 17 of 20    `release_1_0.rst`_
 top-01   prach_top   placed over the planned tile outline   +59     0       +8      not routed  not routed  4,118 um2 of cells, die 199,165 um2     `top_01_planned_outline.rst`_
 top-02   prach_top   placed with scan chains                +41     0       +22     not routed  not routed  4,798 um2 of cells, die 199,165 um2     `top_02_scan_chains.rst`_
 top-03   prach_top   as top-02 over a 164 x 132 um tile     +39     0       +22     not routed  not routed  4,799 um2 of cells, die 209,213 um2     `top_02_scan_chains.rst`_
@@ -33,6 +36,9 @@ top-07   prach_top   as top-06, scan order by clock leaf    +24.7   0       +8.0
 top-08   prach_top   as top-07, chains through tiles first  +43.6   0       +11.0   0           0           30,444 cells, sign-off by group, IR     `top_06_routed.rst`_
                                                                                                             0.98%
 top-09   prach_top   whole sign-off run, SIGNOFF PASS       +43.6   0       +11.0   0           0           IR 0.98%, flat skew 64.7 ps             `top_09_signoff.rst`_
+top-10   prach_top   clean make signoff at 8f13f38, FAIL    +43.6   0       +11.0   0           0           levels (tile-11 failed), rest passed    `release_1_0.rst`_
+top-11   prach_top   over tile-12, hold pads misses         +29.9   0       +11.5   0           not run     29,062 cells, 1,522 hold cells          `hold_cells.rst`_
+top-12   prach_top   release run at e3c375d, SIGNOFF PASS   +29.9   0       +11.5   0           0           IR 0.98%, flat skew 95.3 ps             `release_1_0.rst`_
 =======  ==========  =====================================  ======  ======  ======  ==========  ==========  ======================================  =========================
 
 .. _tile_01_outline.rst: tile_01_outline.rst
@@ -48,3 +54,5 @@ top-09   prach_top   whole sign-off run, SIGNOFF PASS       +43.6   0       +11.
 .. _top_05_tile_model.rst: top_05_tile_model.rst
 .. _top_06_routed.rst: top_06_routed.rst
 .. _top_09_signoff.rst: top_09_signoff.rst
+.. _hold_cells.rst: hold_cells.rst
+.. _release_1_0.rst: release_1_0.rst
