@@ -8,18 +8,17 @@ quinebaug-prach integration
 west end, where all signal pins sit. The chip places it as a macro, brings
 two clocks, two resets and one supply pair to it, and connects four
 interfaces: the spectrum input and the report output on ``clk``, the
-register ring on ``ring_clk``, and scan. Both levels were signed off whole
-in runs tile-10 and top-09.
+register ring on ``ring_clk``, and scan. This is release 1.0 (tag ``v1.0``):
+both levels were signed off whole under the release bars in runs tile-13 and
+top-12, from one ``make signoff`` of a clean checkout.
 
-The layout flow has changed since, with the RTL unchanged. The tile's scan
-chains are threaded again by clock leaf after the tree, and hold repair at
-both levels pads only the ends that miss a 16 ps margin. The layouts of runs
-tile-12 and top-11 passed sign-off's placement, routing, slack and power
-checks with the figures below. Their whole sign-off runs, tile-13 and top-12,
-take the same layout and had not finished when these figures were taken.
+Since the earlier sign-off runs tile-10 and top-09 the layout flow has
+changed, with the RTL unchanged. The tile's scan chains are threaded again
+by clock leaf after the tree, and hold repair at both levels pads only the
+ends that miss a 16 ps margin.
 
 =======================  ==========  ==========  ==========  ==========
-figure                   tile-10     tile-12     top-09      top-11
+figure                   tile-10     tile-13     top-09      top-12
 =======================  ==========  ==========  ==========  ==========
 cells, routed            27,701      26,834      30,444      29,062
 HB hold cells            1,952       851         2,880       1,522
@@ -115,29 +114,28 @@ timing views of tile-08). Arrival times from the block's pin, in ps:
 ==================================================  ================  ================  ================
 figure                                              SS                FF                run
 ==================================================  ================  ================  ================
-tile ``clk`` pins                                   325.0 to 337.4    200.5 to 212.5    top-08
-top registers on ``clk``                            582.2 to 639.5    332.4 to 364.6    top-08
-registers of both levels on ``clk``                 568.3 to 633.0    329.9 to 362.5    top-08, flat
-skew across both levels (limit 100 ps)              64.7              32.6              top-09, flat
-top registers on ``ring_clk``                       159.8 to 171.9    77.9 to 88.2      top-08
-mean insertion at the ``clk`` registers             594.5             343.6             top-09 layout
-mean insertion at the ``ring_clk`` registers        140.8             73.2              top-09 layout
+tile ``clk`` pins                                   407.5 to 434.3    229.4 to 242.2    top-12
+top registers on ``clk``                            672.9 to 747.6    368.2 to 404.9    top-12
+registers of both levels on ``clk``                 655.0 to 750.3    361.1 to 408.0    top-12, flat
+skew across both levels (limit 100 ps)              95.3              46.9              top-12, flat
+top registers on ``ring_clk``                       147.4 to 163.8    71.5 to 81.3      top-12
+mean insertion at the ``clk`` registers             668.3             376.6             top-12, views
+mean insertion at the ``ring_clk`` registers        120.8             62.0              top-12, views
 ==================================================  ================  ================  ================
 
-The mean insertion of each clock, from which the I/O budgets count, is given
-per corner in the package's clock reports
+The first five rows come from the routed top's own extraction, the last two
+from the views' clock reports of the package
 (``prach_top/prach_top_{slow,typical,fast}.clock.rpt``), which also name the
 budgets' reference register and give the early and late arrival at each tile
-pin. The release run's package carries its own reports, and those are the
-figures to use. The last two rows are indicative, from the example package
-built on the routed top of top-09 (436.6 and 97.7 ps at TT). The release
-layout differs from it only by hold cells and the order of the tiles' scan
-chains.
+pin. At TT the mean insertion is 483.3 ps on ``clk`` and 83.2 ps on
+``ring_clk``. The skew across both levels leaves 4.7 ps of the 100 ps limit at
+SS; the top's tree came out 120 ps deeper than in top-09 (``runs/``, release
+record).
 
 The I/O budgets count from the mean arrival of each clock at the block's
 port registers, not from its pin. The chip therefore clocks its interface
-registers at the block's pin time plus that mean insertion (594.5 ps at SS
-on ``clk`` in the top-09 layout). A chip register clocked later than the
+registers at the block's pin time plus that mean insertion (668.3 ps at SS
+on ``clk``). A chip register clocked later than the
 mean takes the difference out of its budget below. One clocked earlier needs
 at least the difference as minimum delay on its path, because the block's
 minimum delays are 0. Skew inside the block, across both levels, needs nothing from the
@@ -209,9 +207,9 @@ both, resets               ``rst_n``, ``ring_rst_n`` to their synchronizers    n
 
 On ``clk`` an input thus leaves the block 941 - 28 - 420 = 493 ps to its
 first register, and an output is due 941 - 28 - 470 = 443 ps after the
-clock. All port paths meet their budgets. The whole run of top-09 read a
-worst slack of +43.6 ps of setup at SS and +11.0 ps of hold at FF, and the
-layout of top-11 reads +29.9 ps and +11.5 ps. There the worst setup path is
+clock. All port paths meet their budgets. The release run top-12 reads a
+worst slack of +29.9 ps of setup at SS and +11.5 ps of hold at FF (top-09:
++43.6 ps and +11.0 ps). Its worst setup path is
 the report handshake, ``rpt_ready`` into ``u_report_queue.rpt_valid``, which
 read +43.6 ps in top-09 only because its reference register was then picked
 on ideal wires.
@@ -238,7 +236,8 @@ Two rules apply.
   launching register shares with the budgets' reference register. A view
   cannot credit it (*Read-back of the prach_tile timing views* and
   *Read-back of the prach_top timing views*, Derates in the view, tile-10
-  and top-09 layouts).
+  and top-09 layouts). In the release package the tile's outputs read
+  +3.7 to +20.0 ps bare and -9.9 to -3.6 ps under the derates.
 - Read the resolved SDC in a session that holds both the slow and the fast
   corner, as it was written. There each budget refers to the register that
   the project's SDC picks for both corners at once, and the copy agrees with
@@ -333,9 +332,9 @@ timing covers. Inside the block ``scan_en`` reaches the tiles through a
 spine of buffers in the central channel, one beside each pair of facing
 tiles. The scan shift simulation of the routed top passes a pattern
 through all nine chains in their traced lengths (top-08, again in top-09),
-and ``shift`` timing met at SS and FF in top-09 and top-11. The scan shift
-simulation was not run on the layout of top-11, whose tile chains hold the
-same flops in a new order. It runs in the whole run top-12.
+and ``shift`` timing met at SS and FF in top-09 and top-12. The release
+run top-12 repeated the simulation on the new order of the tiles' chains,
+and it passed on all nine chains.
 
 
 Power and supply
@@ -364,9 +363,10 @@ other SRAM, 16 mW a tile and 128 mW for the block. Without it the workload
 draws about 16.2 mW a tile and 136 mW in all. The top logic figure is the
 total less eight tiles.
 
-The layout of tile-12 draws 32.164 mW against 32.175 mW in tile-10. The
-block's total stays at top-09's until the whole run top-12, because the
-partial run of top-11 leaves the tiles out.
+In the release run a tile draws 32.164 mW (tile-13) and the block
+264.3 mW in all (top-12), against 32.175 mW and 264.4 mW in tile-10 and
+top-09. The static drop of the release run is 0.17% in the tile and 0.98% at
+the top on the worst rail.
 
 Supply plan
 -----------
@@ -436,10 +436,6 @@ Estimates and what was not checked
   0.001 ps. The flat figure inside the tile is therefore up to about 7 ps
   pessimistic, and paths inside the tile are judged on the tile's own
   sign-off (*Hold cells by cause*, Correlation between the levels).
-- DRC, LVS, IR drop, equivalence and the scan shift simulation were not run
-  on the layouts of tile-12 and top-11, whose partial runs checked
-  placement, routing, slack and power only. The whole runs tile-13 and
-  top-12 run them.
 - Scan is checked by shift simulation and timing only. No test patterns
   were generated and fault coverage was not measured.
 - Only ``NUM_BEAMS`` = 8 is simulated, and four occasions at the minimum
@@ -453,10 +449,9 @@ Hand-off files
 
 ``make handoff`` copies the views of the last ``make signoff`` into
 ``build/handoff/`` and writes ``SHA256SUMS`` over them. The netlists and
-SPEF files come from each level's whole sign-off run (at present top-09
-and tile-10), and the views, reports and resolved SDC from the routed
-levels beside them. The example package in ``build/handoff/`` was built
-from those runs, and the release run's package replaces it.
+SPEF files come from each level's whole sign-off run (tile-13 and top-12 for
+release 1.0), and the views, reports and resolved SDC from the routed levels
+beside them. The release package holds 44 files.
 The top's netlist instantiates ``prach_tile``, so flat timing reads both
 folders.
 
