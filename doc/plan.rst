@@ -1000,7 +1000,8 @@ context. The routed tile then holds 851 HB cells and the top 1,522, with
 sign-off hold slack of +5.5 ps and +11.5 ps at FF and setup slack of +27.1 ps
 and +29.9 ps at SS (runs tile-12 and top-11, *Hold cells by cause*, The hold
 margin). These runs checked placement, routing, slack and power. The whole
-sign-off runs tile-13 and top-12 take the same layout. Before, the repair
+sign-off runs of release 1.0, tile-13 and top-12, took the same layout and
+gave SIGNOFF PASS with the same figures. Before, the repair
 also padded ends that met the old margins of 10 to 12 ps narrowly, and the
 levels held 1,952 and 2,880 HB cells (tile-10, top-09).
 
