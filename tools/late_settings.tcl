@@ -10,3 +10,9 @@ set ::hold_repair_options -hold_missed_only
 if {$::env(FLOW_STAGE) eq "global_route"} {
   set_extraction_rules_file $::platform/rcx_patterns.rules
 }
+
+# The ECO's setup repair changes cells of failing paths alone. By default it sizes every cell of the
+# routed top together, which resized 1,753 start cells for a change of 21 gates.
+if {$::env(FLOW_STAGE) eq "eco_place"} {
+  set ::setup_repair_options -few_cells
+}
