@@ -188,6 +188,9 @@ ifneq ($(wildcard flow/top/top.mk),)
 include flow/top/top.mk
 endif
 
+# ECO OF THE ROUTED TOP
+include flow/eco/eco.mk
+
 # CHECKS OF EVERY LANDING
 .PHONY: check signoff
 check:

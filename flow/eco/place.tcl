@@ -1,0 +1,448 @@
+source [file join [file dirname [info script]] .. top setup.tcl]
+set ::clock_tree_built 1
+set start $::env(ECO_START)
+set eco_list $::env(ECO_LIST)
+set prefix eco1_
+
+read_corner_views
+read_db $start.odb
+read_constraints
+set_wire_rc -clock -layer M5
+set_layers
+if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
+  uplevel #0 [list source $::env(FLOW_TOOL_SETTINGS)]
+}
+set_propagated_clock [all_clocks]
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+set eco [dict create]
+source $eco_list
+
+# Every start cell keeps its place: fill comes out and goes back after routing, and the other cells
+# are locked while the new ones are legalized.
+set start_cells [dict create]
+set start_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [$inst getPlacementStatus]
+  dict set start_masters [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+
+# NETS WHOSE PINS CHANGE
+set touched [dict create]
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched [$net getName] $net
+  }
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "the routed top has no instance $name"
+  }
+  return $inst
+}
+
+proc find_iterm {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "[$inst getName] ([[$inst getMaster] getName]) has no pin $pin"
+  }
+  return $iterm
+}
+
+# NEW CELLS
+# New gates and registers are created first, their output nets named after the new synthesis, so that
+# every source below exists.
+set new_cells {}
+proc new_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+  }
+  return $net
+}
+
+proc create_cell {name master_name outputs} {
+  set master [$::db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name for $name"
+  }
+  set inst [odb::dbInst_create $::block $master $name]
+  dict for {pin net_name} $outputs {
+    set net [new_net $net_name]
+    [find_iterm $inst $pin] connect $net
+    touch $net
+  }
+  lappend ::new_cells $inst
+  return $inst
+}
+
+foreach gate [dict get $eco gates] {
+  create_cell [dict get $gate name] [dict get $gate cell] [dict get $gate outputs]
+}
+
+# A new register becomes the scan flop of its size and threshold, as the scan swap makes them.
+foreach register [dict get $eco new_registers] {
+  set cell [dict get $register cell]
+  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} $cell -> size vt]} {
+    error "new register [dict get $register name] is a $cell, which has no scan twin"
+  }
+  create_cell [dict get $register name] SDFHx${size}_ASAP7_75t_$vt [dict get $register outputs]
+}
+
+proc source_net {source} {
+  if {[dict exists $source constant]} {
+    error "a constant source needs a tie cell, which this stage does not add"
+  }
+  if {[dict exists $source port]} {
+    set bterm [$::block findBTerm [dict get $source port]]
+    return [$bterm getNet]
+  }
+  if {[dict exists $source instance]} {
+    set net [[find_iterm [find_inst [dict get $source instance]] [dict get $source pin]] getNet]
+    if {$net eq "NULL"} {
+      error "[dict get $source instance]/[dict get $source pin] drives no net"
+    }
+    return $net
+  }
+  return [new_net [dict get $source net]]
+}
+
+proc connect_pin {inst pin source} {
+  set iterm [find_iterm $inst $pin]
+  touch [$iterm getNet]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  set net [source_net $source]
+  $iterm connect $net
+  touch $net
+}
+
+# INPUTS OF THE NEW GATES
+foreach gate [dict get $eco gates] {
+  set inst [find_inst [dict get $gate name]]
+  dict for {pin source} [dict get $gate inputs] {
+    connect_pin $inst $pin $source
+  }
+}
+
+# CHANGED ENDPOINTS
+# A register's data pin moves to its new cone. The clock pins of new registers are joined to the tree
+# below, by place.
+set moved_endpoints 0
+foreach move [dict get $eco moves] {
+  set name [dict get $move instance]
+  set pin [dict get $move pin]
+  if {$name eq "port"} {
+    error "output port $pin changed, which this stage does not carry"
+  }
+  if {$pin eq "CLK" && [string match $prefix* $name]} continue
+  connect_pin [find_inst $name] $pin [dict get $move source]
+  incr moved_endpoints
+}
+
+global_connect
+
+if {[llength [dict get $eco removed_registers]]} {
+  error "the new synthesis removes registers ([lrange [dict get $eco removed_registers] 0 4]), which this stage does not unstitch"
+}
+
+# FIRST PLACES
+# A new cell starts at the centre of the cells that it connects to, and new registers before gates, since
+# a gate's inputs may come from them.
+proc centre_of {inst} {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} continue
+      if {[[$neighbour getMaster] isBlock]} continue
+      set box [$neighbour getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+set unplaced $new_cells
+for {set round 0} {$round < 20 && [llength $unplaced]} {incr round} {
+  set later {}
+  foreach inst $unplaced {
+    set centre [centre_of $inst]
+    if {$centre eq {}} {
+      lappend later $inst
+      continue
+    }
+    $inst setLocation {*}$centre
+    $inst setPlacementStatus PLACED
+  }
+  set unplaced $later
+}
+if {[llength $unplaced]} {
+  error "[llength $unplaced] new cells connect to no placed cell, such as [[lindex $unplaced 0] getName]"
+}
+
+# CLOCK, SCAN ENABLE AND CHAIN OF THE NEW REGISTERS
+# Each new register takes the clock leaf, scan enable net and chain position of the nearest start
+# flop of its own module, so the tree gains sinks but no level. It is stitched in just ahead of that
+# flop, whose chain grows by one.
+set start_flops [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match $prefix* [$inst getName]]} continue
+  dict lappend start_flops [join [lrange [split [$inst getName] .] 0 end-1] .] $inst
+}
+
+proc nearest_flop {inst} {
+  set box [$inst getBBox]
+  set best {}
+  set best_distance 1e30
+  set module [join [lrange [split [string range [$inst getName] [string length $::prefix] end] .] 0 end-1] .]
+  if {![dict exists $::start_flops $module]} {
+    return {}
+  }
+  foreach other [dict get $::start_flops $module] {
+    set other_box [$other getBBox]
+    set distance [expr {abs([$other_box xMin] - [$box xMin]) + abs([$other_box yMin] - [$box yMin])}]
+    if {$distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set stitched 0
+foreach register [dict get $eco new_registers] {
+  set inst [find_inst [dict get $register name]]
+  set clock [dict get $register clock]
+  if {![dict exists $clock port] || [dict get $clock port] ne "clk"} {
+    error "new register [dict get $register name] is clocked from $clock, not from the clk port"
+  }
+  set neighbour [nearest_flop $inst]
+  if {$neighbour eq {}} {
+    error "no start flop lies near [dict get $register name]"
+  }
+  foreach pin {CLK SE} {
+    set net [[find_iterm $neighbour $pin] getNet]
+    [find_iterm $inst $pin] connect $net
+    touch $net
+  }
+  set scan_in [find_iterm $neighbour SI]
+  set chain_net [$scan_in getNet]
+  $scan_in disconnect
+  [find_iterm $inst SI] connect $chain_net
+  set output [[find_iterm $inst QN] getNet]
+  $scan_in connect $output
+  touch $chain_net
+  touch $output
+  incr stitched
+}
+
+# DEAD LOGIC
+# Old gates and buffers that nothing reads any more go, over and over until none is left. Clock, scan
+# and supply cells stay.
+proc dead {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"} {
+    return 0
+  }
+  if {[regexp {^(TIE|FILLER|DECAP|TAPCELL)} [$master getName]]} {
+    return 0
+  }
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    incr outputs
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        return 0
+      }
+    }
+  }
+  return [expr {$outputs > 0}]
+}
+
+set removed {}
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    if {![dead $inst]} continue
+    lappend removed [$inst getName]
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
+    odb::dbInst_destroy $inst
+    set again 1
+  }
+}
+set empty_nets 0
+dict for {name net} $touched {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    dict unset touched $name
+    odb::dbNet_destroy $net
+    incr empty_nets
+  }
+}
+
+# LEGAL PLACES
+# The start cells are locked, so only the new cells move.
+proc lock_start_cells {status} {
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::start_cells $name]} continue
+    if {$status eq "start"} {
+      $inst setPlacementStatus [dict get $::start_cells $name]
+    } elseif {[$inst getPlacementStatus] in {PLACED LOCKED}} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+lock_start_cells lock
+detailed_placement
+lock_start_cells start
+
+# WIRES OF THE TOUCHED NETS
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $build/eco_place.congestion.rpt
+
+# REPAIR OF THE CHANGE
+# Only the new and touched paths can miss, so repair reaches nothing else. Its new cells are
+# legalized with the start cells locked again.
+# The routed top is timed on estimates here, which the rest of the top meets with room. The margin
+# for the estimates' optimism is kept as extra hold uncertainty on the clock pins of the new and
+# changed registers alone, so that hold repair pads only the change. Repair of slew, load and setup
+# goes to the misses alone, by the router's own switches in its settings file.
+set change_clock_pins {}
+foreach register [dict get $eco new_registers] {
+  lappend change_clock_pins [get_pins [dict get $register name]/CLK]
+}
+foreach move [dict get $eco moves] {
+  set inst [$block findInst [dict get $move instance]]
+  if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
+    lappend change_clock_pins [get_pins [dict get $move instance]/CLK]
+  }
+}
+set_clock_uncertainty -hold [expr {8 + $hold_margin}] [lsort -unique $change_clock_pins]
+set hold_margin 0
+set setup_options {}
+if {[info exists ::setup_repair_options]} {
+  set setup_options $::setup_repair_options
+}
+
+# Repair may change only the nets that the change touched and the cells on them. Every other net and
+# cell of the start is kept as it is for the length of the repair.
+proc keep_start {flag} {
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {$flag && [dict exists $::touched [$net getName]]} continue
+    $net setDoNotTouch $flag
+  }
+  set free [dict create]
+  dict for {name net} $::touched {
+    set found [$::block findNet $name]
+    if {$found eq "NULL"} continue
+    foreach iterm [$found getITerms] {
+      dict set free [[$iterm getInst] getName] 1
+    }
+  }
+  foreach inst [$::block getInsts] {
+    if {$flag && [dict exists $free [$inst getName]]} continue
+    if {[[$inst getMaster] isBlock]} continue
+    $inst setDoNotTouch $flag
+  }
+}
+
+estimate_parasitics -global_routing
+report_corner_stage eco_place.before_repair
+set before [llength [$block getInsts]]
+global_route -start_incremental
+keep_start 1
+repair_design -slew_margin 0 -cap_margin 0
+repair_timing -setup -setup_margin 0 {*}$setup_options
+repair_hold
+keep_start 0
+global_connect
+lock_start_cells lock
+detailed_placement
+lock_start_cells start
+global_route -end_incremental -congestion_report_file $build/eco_place.congestion_repair.rpt
+check_placement -verbose
+check_supplies
+
+# Every net on a new or resized cell, and every net whose pins changed, is routed again in detail.
+set added {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_masters $name]} {
+    lappend added $name
+  } elseif {[dict get $start_masters $name] ne [[$inst getMaster] getName]} {
+    lappend resized $name
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      touch $net
+    }
+  }
+}
+set rerouted 0
+dict for {name net} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+
+set handle [open $build/eco_place.changes.rpt w]
+puts $handle "changed endpoints $moved_endpoints"
+puts $handle "new gates [llength [dict get $eco gates]]"
+puts $handle "new registers [llength [dict get $eco new_registers]], stitched $stitched"
+puts $handle "removed cells [llength $removed]"
+puts $handle "repair cells [expr {[llength [$block getInsts]] - $before}]"
+puts $handle "added cells [llength $added], resized cells [llength $resized]"
+puts $handle "nets to route again $rerouted, emptied nets $empty_nets"
+close $handle
+foreach {kind names} [list added $added removed $removed resized $resized] {
+  set handle [open $build/eco_place.$kind.txt w]
+  puts $handle [join [lsort $names] \n]
+  close $handle
+}
+
+estimate_parasitics -global_routing
+report_clock_tree eco_place
+report_corner_stage eco_place
+save_stage eco_place
