@@ -816,7 +816,112 @@ report comes at 7 dB, in 2 of the 75 trials, and it is the next shift both
 times. Shadowing thus holds up to 7 dB above the threshold, and beyond that
 the weakness stands. The strong-signal test
 ``test_adjacent_preamble_strong_signal_single_report`` stays in as a strict
-expected failure. This plan has no fix for it yet.
+expected failure. Release 1.0 keeps this rule. Release 1.1 adds the leakage mask below.
+
+Leakage mask (release 1.1)
+--------------------------
+
+A preamble sent alone leaks into every window of the profile through the
+sidelobes of the zero-padded transform. The sidelobes fall off with the
+distance from the peak, so a window next to a strong peak takes a bin of about
+-12 dB and a window 40 bins away one of about -38 dB. Shadowing removes only
+the main-lobe bin. From about 7 dB above a receiver threshold the nearer
+windows pass the threshold, and a strong signal (20 dB SNR a sample) is
+reported with up to five neighbours. Release 1.1 therefore masks a preamble
+whose peak is no larger than the leakage of a stronger peak at its distance.
+
+The mask uses two sources per job, the two largest window peaks M1 and M2,
+each with its bin m and its preamble v. The windows are taken in the order in
+which the search settles them (by last bin, with the window of bin 0 last). A
+window whose peak P is larger than M1 becomes source 1 and source 1 moves to
+source 2, else it replaces source 2 when P is larger than M2. Both sources
+start at 0 in every job. A window settles as before, with shadowing.
+
+Preamble v has its strongest window peak P_v at bin p_v (the window's first
+bin plus the reported delay). For each source j with v_j different from v
+and M_j > P_v, let d be the circular distance between p_v and m_j
+(the smaller of the two differences mod 1,024). Preamble v is masked when
+
+    (P_v Nc - 2 Ns) x 2^k(d) < M_j Nc
+
+for either source, and a masked preamble is not reported. Otherwise the
+threshold rule above decides. The left side is the peak's excess over two
+noise means (Ns / Nc), which is about the largest noise bin of a window of
+18 bins with eight beams. A negative excess is therefore always masked by a
+stronger source.
+
+.. list-table:: Shift k(d) of the leakage mask
+   :header-rows: 1
+
+   * - d from
+     - 1
+     - 2
+     - 3
+     - 4
+     - 7
+     - 8
+     - 12
+     - 18
+     - 24
+     - 30
+     - 46
+     - 68
+     - 90
+     - 134
+     - 195
+     - 306
+     - 511
+   * - k
+     - 0
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
+     - 18
+
+The table comes from the power kernel of the transform,
+|sin(πLx/N) / (L sin(πx/N))|² at x bins from the true peak. For each d we take
+the largest ratio of a bin d bins from a peak's largest bin to that bin, over
+the peak's fractional position, and the largest such ratio at d or beyond, so
+that the bound never rises with distance. k(d) is the largest shift that
+keeps 2^-k(d) at least twice that ratio (3 dB of margin). At d = 1 the main
+lobe can give a neighbour as much as the source, so k(1) = 0. The ratio is
+-12.3 dB at d = 2, -17.8 dB at d = 3, -27.1 dB at d = 12, -36.3 dB at
+d = 30 and -57.8 dB at d = 511.
+
+Two sources serve a single preamble at any Doppler shift of the set, whose
+energy falls into at most two windows (main and one image, or two adjacent
+images). Without the noise term, two trials of the adjacent sweep (below)
+still gave a second report, at 7 and 12 dB above the threshold, each a leaked
+bin raised by noise to -8.9 and -14.8 dB of the source. With the noise term
+and a 6 dB margin instead, the ``window_edges`` case lost its preamble 1
+(delay 14, 6.5 dB below preamble 0 and one position from it), which the 3 dB
+table keeps.
+
+What the mask gives up:
+
+- A genuine preamble within the leakage bound of a stronger one is not
+  reported. Next to a zero-delay preamble, one at delay N_CS - 1 of the
+  neighbouring shift lies one position (1.22 bins) away, and it must stand
+  2^-3 (d = 2) or more of the source above two noise means.
+- A third strong preamble of one job is not a source. Its leakage is not
+  masked and can be reported as before.
+- A strong preamble of a shift outside the job (v >= W) falls in noise bins
+  and is not a source.
+
+The job's search timing is unchanged. The sources are complete when the
+window of bin 0 has settled, before the readout starts.
 
 
 Memories
