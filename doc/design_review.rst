@@ -212,3 +212,88 @@ Second review
      - bench run 5 on case ``ring_write``, with a root staged and not
        committed. Planned: a half-written list before ``COMMIT``
      - confirmed, fixed in the register map
+
+Review of the leakage mask
+==========================
+
+The leakage mask of release 1.1 was reviewed from the detector specification
+alone, with the cases below worked through a floating-point model written
+from the text. The review saw the first form of the mask, whose noise term
+was (P_v Nc - 2 Ns). The allowance A, which rounds Nc to a power of two, came
+after it and was not reviewed again. Tests named here run on the patched copy
+of the sources (``make eco-source``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 25 20 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - 1
+     - u = 28, type A, N_CS = 15, shift 2 alone at zero delay and half a
+       subcarrier of Doppler shift. Its energy also lands at +-2du and
+       beyond (about -9.5 dB of the peak), in other preambles' windows, 36
+       bins and more from both sources. Ten preambles are reported, against
+       eleven without the mask.
+     - high
+     - None in release 1.1. These are true correlation peaks and not
+       leakage, and release 1.0 reports them too. The plan lists it under
+       what the mask gives up.
+     - not covered by a test
+     - open, listed
+   * - 2
+     - u = 344, shift 1 at delay 0 with shift 2 at delay 14 one position
+       before it, both at 0 dB. Shift 1's first bin is shadowed, its peak
+       moves to a sidelobe 20 dB down, and the mask removes it. It is found
+       in 3 of 5 trials, against 5 of 5 without the mask.
+     - medium
+     - None. The loss is listed in the plan, with the model's figures for
+       a weaker neighbour at delays 0 to 14 and 0 to -20 dB.
+     - the weaker-neighbour table of ``scripts/leakage_table.py``
+     - open, listed
+   * - 3
+     - u = 6, type B, shift 2 at half a subcarrier takes both sources. A
+       second preamble (shift 6, -8 dB) then leaks into shift 7, which is
+       reported in 4 of 5 trials.
+     - medium
+     - None. Listed with the third strong preamble.
+     - bench case ``two_sources`` (two strong preambles without Doppler,
+       both masked) covers the two sources, not the split
+     - open, listed
+   * - 4
+     - Two edge bins of adjacent windows exactly equal. Neither is shadowed
+       and neither preamble is masked, since M_j > P_v is strict.
+     - low
+     - None. Listed in the plan.
+     - not covered by a test
+     - open, listed
+   * - 5
+     - The widths and the sign of the mask's terms were not given. An
+       unsigned excess wraps and escapes the mask.
+     - low
+     - The plan gives the widths (A 34 bits, a signed excess) and the form
+       without a multiplier.
+     - bench run ``adjacent`` and every case with noise-only preambles
+       below the allowance
+     - fixed in the plan
+   * - 6
+     - The mask section pointed to the adjacent sweep as below, and the
+       sweep's THRESHOLD (122) differs from the bench case's (192).
+     - low
+     - Both stand. The sweep uses the receiver threshold and the bench case
+       the threshold of the other N_CS = 15 cases, as its case notes say.
+       The pointer was removed.
+     - model test ``test_adjacent_preamble_single_report_up_to_20_db``
+     - fixed in the plan
+
+Found sound: the k(d) table, recomputed from the kernel at every d from 1 to
+512 (at least 3.03 dB of margin, least at d = 195); windows of one or two
+bins, which no table entry gives (the smallest window is 18 bins, the
+smallest Nc 13); the circular distance across bins 1,023 and 0; the settle
+order and the update of the two sources; and sources that are complete
+before the readout. With a Doppler shift of a whole subcarrier a lone
+preamble gives one report, type A and type B.

@@ -838,17 +838,24 @@ source 2, else it replaces source 2 when P is larger than M2. Both sources
 start at 0 in every job. A window settles as before, with shadowing.
 
 Preamble v has its strongest window peak P_v at bin p_v (the window's first
-bin plus the reported delay). For each source j with v_j different from v
-and M_j > P_v, let d be the circular distance between p_v and m_j
-(the smaller of the two differences mod 1,024). Preamble v is masked when
+bin plus the reported delay). The noise allowance of the job is
+A = floor(2 Ns / 2^n) with n = floor(log2 Nc), which is two to four noise
+means (Ns / Nc). For each source j with v_j different from v and M_j > P_v,
+let d be the circular distance between p_v and m_j (the smaller of the two
+differences mod 1,024). Preamble v is masked when
 
-    (P_v Nc - 2 Ns) x 2^k(d) < M_j Nc
+    (P_v - A) x 2^k(d) < M_j
 
 for either source, and a masked preamble is not reported. Otherwise the
-threshold rule above decides. The left side is the peak's excess over two
-noise means (Ns / Nc), which is about the largest noise bin of a window of
-18 bins with eight beams. A negative excess is therefore always masked by a
-stronger source.
+threshold rule above decides. A peak at or below the allowance is therefore
+always masked by a stronger source. The allowance is about the largest noise
+bin of a window of 18 bins with eight beams, and rounding Nc to a power of
+two keeps the mask free of multipliers.
+
+P_v, M_j and the bins of the profile are unsigned 32-bit values. A takes 34
+bits (Ns is at most Nc times 2^32), and P_v - A is signed. For a non-negative
+excess the test is equal to P_v - A <= floor((M_j - 1) / 2^k(d)), which needs
+no more than 35 bits.
 
 .. list-table:: Shift k(d) of the leakage mask
    :header-rows: 1
@@ -900,23 +907,33 @@ lobe can give a neighbour as much as the source, so k(1) = 0. The ratio is
 -12.3 dB at d = 2, -17.8 dB at d = 3, -27.1 dB at d = 12, -36.3 dB at
 d = 30 and -57.8 dB at d = 511.
 
-Two sources serve a single preamble at any Doppler shift of the set, whose
-energy falls into at most two windows (main and one image, or two adjacent
-images). Without the noise term, two trials of the adjacent sweep (below)
-still gave a second report, at 7 and 12 dB above the threshold, each a leaked
-bin raised by noise to -8.9 and -14.8 dB of the source. With the noise term
-and a 6 dB margin instead, the ``window_edges`` case lost its preamble 1
-(delay 14, 6.5 dB below preamble 0 and one position from it), which the 3 dB
-table keeps.
+Two sources serve a single preamble at a Doppler shift of a whole number of
+subcarriers, whose energy falls into its main window or one image. Without
+the noise allowance, two trials of the adjacent sweep gave a second report,
+at 7 and 12 dB above the threshold, each a leaked bin raised by noise to
+-8.9 and -14.8 dB of the source. With the allowance and a 6 dB margin
+instead, the ``window_edges`` case lost its preamble 1 (delay 14, 6.5 dB
+below preamble 0 and one position from it), which the 3 dB table keeps. Both
+settings were chosen on those trials, so the sweep's first five seeds are not
+held out. Its second set of five seeds was run only with the final rule.
 
 What the mask gives up:
 
 - A genuine preamble within the leakage bound of a stronger one is not
   reported. Next to a zero-delay preamble, one at delay N_CS - 1 of the
-  neighbouring shift lies one position (1.22 bins) away, and it must stand
-  2^-3 (d = 2) or more of the source above two noise means.
-- A third strong preamble of one job is not a source. Its leakage is not
-  masked and can be reported as before.
+  neighbouring shift lies one position (1.22 bins) away. Shadowing can move
+  its peak out of its main lobe, so even at equal level it is lost in some
+  trials. The model's figures are in the run record of the mask.
+- A fractional Doppler shift also puts true correlation peaks at +-2du and
+  beyond (about -9.5 dB of the peak at half a subcarrier), outside the
+  preamble's own windows. They fall into other preambles' windows, are not
+  leakage and are not masked, so a strong preamble at such a shift is still
+  reported with several others, as in release 1.0.
+- A preamble whose energy splits between two windows takes both sources, so
+  the leakage of a second strong preamble in the job is not masked. A third
+  strong preamble is never a source.
+- Two windows whose edge bins are exactly equal shadow neither bin, and
+  neither preamble is masked (M_j > P_v is strict).
 - A strong preamble of a shift outside the job (v >= W) falls in noise bins
   and is not a source.
 
