@@ -10,8 +10,9 @@ fail() {
   exit 1
 }
 
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || fail "no file list in design.json"
-test -n "$files" || fail "design.json names no files"
+design=${FOUR_STATE_DESIGN:-design.json}
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") || fail "no file list in $design"
+test -n "$files" || fail "$design names no files"
 test -s "$gate" || fail "no clock gate wrapper $gate"
 for file in $files; do
   test -s "$file" || fail "no source $file"
@@ -19,7 +20,7 @@ done
 mkdir -p "$work"
 
 # The wrapper's ICGx1 comes from the kit's model, whose latch UDP is in the buffer file.
-files=$(for file in $files; do [[ $file == rtl/prach_clock_gate.sv ]] && echo "$gate" || echo "$file"; done)
+files=$(for file in $files; do [[ $file == */prach_clock_gate.sv || $file == prach_clock_gate.sv ]] && echo "$gate" || echo "$file"; done)
 log=$work/four_state.log
 timeout "$limit" poppy sim -nospecify --top prach_x_tb --seed 1 tests/four_state/prach_x_tb.sv $files \
   sim/models/*.v -v "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" -v "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
