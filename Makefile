@@ -256,6 +256,8 @@ handoff: handoff-inputs
 include tools/own_checks.mk
 
 OWN_BUILD ?= build/own_checks
+FOUR_STATE_DESIGN ?= design.json
+export FOUR_STATE_DESIGN
 SCAN_NETLIST ?= $(TILE_BUILD)/$(TILE_LAST).v
 
 .PHONY: four-state four-state-refuses scan-shift scan-shift-refuses

@@ -269,7 +269,7 @@ def main():
         name, pin = new.driver[net]
         if new.is_leaf(name):
             if name in new_registers:
-                return {"new_register": args.prefix + name, "pin": pin, "net": args.prefix + "net_" + net}
+                return {"new_register": name, "pin": pin, "net": args.prefix + "net_" + net}
             raise SystemExit(f"eco_netlist: register {name} is missing from the routed design")
         if name not in gates:
             gates[name] = None
@@ -284,16 +284,24 @@ def main():
     for point in changed:
         net = new_points[point]
         source = need(net)
-        moves.append({"instance": point[0] if point[0] == "port" else
-                      (args.prefix + point[0] if point[0] in new_registers else point[0]),
-                      "pin": point[1], "source": source})
+        moves.append({"instance": point[0], "pin": point[1], "source": source})
 
+    # A new register joins the clock tree beside the start registers of the same clock (the same port or
+    # clock gate in the new synthesis).
+    clocked = {}
+    for name, (cell, connections) in new.cells.items():
+        if name in routed.cells and "CLK" in connections and cell.startswith("DFFHQN"):
+            clocked.setdefault(connections["CLK"], []).append(name)
     registers = []
+    clock_groups = {}
     for name in new_registers:
         cell, connections = new.cells[name]
         clock = connections.get("CLK")
-        clock_source = need(clock) if clock else None
-        registers.append({"name": args.prefix + name, "cell": cell, "clock": clock_source,
+        siblings = sorted(clocked.get(clock, []))
+        if not siblings:
+            raise SystemExit(f"eco_netlist: no start register shares the clock of new register {name}")
+        clock_groups.setdefault(clock, siblings)
+        registers.append({"name": name, "cell": cell, "clock_group": clock,
                           "outputs": {p: args.prefix + "net_" + n for p, n in connections.items() if p.split("[")[0] in outputs[cell]}})
 
     result = {
@@ -304,6 +312,7 @@ def main():
         "removed_registers": removed_registers,
         "gates": [gates[name] for name in order],
         "moves": moves,
+        "clock_groups": clock_groups,
     }
     Path(args.out).write_text(json.dumps(result, indent=1) + "\n")
     Path(args.out).with_suffix(".tcl").write_text(

@@ -58,7 +58,7 @@ $(ECO_BUILD)/eco_list.json: $(ECO_BUILD)/stamps/eco_list
 
 # LAYOUT OF THE CHANGE
 eco-place: $(ECO_BUILD)/eco_place.odb
-eco-route: $(ECO_BUILD)/eco_route.odb
+eco-route: $(ECO_BUILD)/detail_route.odb
 
 $(ECO_BUILD)/stamps/eco_place: $(ECO_BUILD)/eco_list.json FORCE
 	@$(call stamp,flow/eco/place.tcl $(TOP_INPUTS) $(ECO_BUILD)/eco_list.json $(ECO_START).odb $(TOP_LATE_VIEWS))
@@ -70,18 +70,18 @@ $(ECO_BUILD)/eco_place.odb: $(ECO_BUILD)/stamps/eco_place
 $(ECO_BUILD)/stamps/eco_route: $(ECO_BUILD)/eco_place.odb FORCE
 	@$(call stamp,flow/eco/route.tcl $(TOP_INPUTS) $(ECO_BUILD)/eco_place.odb $(TOP_LATE_VIEWS))
 
-$(ECO_BUILD)/eco_route.odb: $(ECO_BUILD)/stamps/eco_route
+$(ECO_BUILD)/detail_route.odb: $(ECO_BUILD)/stamps/eco_route
 	$(ECO_STAGE_ENV) FLOW_STAGE=eco_route FLOW_THREADS=8 $(TOP_PNR) flow/eco/route.tcl \
 	  > $(ECO_BUILD)/eco_route.log 2>&1 || (tail -20 $(ECO_BUILD)/eco_route.log; rm -f $@; exit 1)
 
 # The merged layout takes the same tile GDS as release 1.0.
 eco-gds: $(ECO_BUILD)/prach_top.gds
 
-$(ECO_BUILD)/stamps/gds: $(ECO_BUILD)/eco_route.odb FORCE
-	@$(call stamp,$(ECO_BUILD)/eco_route.def flow/top/gds.py $(TILE_VIEWS)/prach_tile.gds)
+$(ECO_BUILD)/stamps/gds: $(ECO_BUILD)/detail_route.odb FORCE
+	@$(call stamp,$(ECO_BUILD)/detail_route.def flow/top/gds.py $(TILE_VIEWS)/prach_tile.gds)
 
 $(ECO_BUILD)/prach_top.gds: $(ECO_BUILD)/stamps/gds
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON) flow/top/gds.py $(ECO_BUILD)/eco_route.def $(TILE_VIEWS) $@ \
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) flow/top/gds.py $(ECO_BUILD)/detail_route.def $(TILE_VIEWS) $@ \
 	  > $(ECO_BUILD)/gds.log 2>&1 || (tail -20 $(ECO_BUILD)/gds.log; rm -f $@; exit 1)
 
 ECO_SIGNOFF_OUT ?= build/signoff/prach_top_eco1

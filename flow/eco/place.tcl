@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] .. top setup.tcl]
 set ::clock_tree_built 1
 set start $::env(ECO_START)
 set eco_list $::env(ECO_LIST)
-set prefix eco1_
 
 read_corner_views
 read_db $start.odb
@@ -58,6 +57,13 @@ proc find_iterm {inst pin} {
 # New gates and registers are created first, their output nets named after the new synthesis, so that
 # every source below exists.
 set new_cells {}
+set new_names [dict create]
+
+# Names as the netlist writes them, without the database's escapes before brackets.
+proc plain_name {name} {
+  return [string map [list "\\\[" "\[" "\\\]" "\]"] $name]
+}
+
 proc new_net {name} {
   set net [$::block findNet $name]
   if {$net eq "NULL"} {
@@ -78,6 +84,7 @@ proc create_cell {name master_name outputs} {
     touch $net
   }
   lappend ::new_cells $inst
+  dict set ::new_names [plain_name $name] 1
   return $inst
 }
 
@@ -141,7 +148,7 @@ foreach move [dict get $eco moves] {
   if {$name eq "port"} {
     error "output port $pin changed, which this stage does not carry"
   }
-  if {$pin eq "CLK" && [string match $prefix* $name]} continue
+  if {$pin eq "CLK" && [dict exists $new_names $name]} continue
   connect_pin [find_inst $name] $pin [dict get $move source]
   incr moved_endpoints
 }
@@ -197,20 +204,22 @@ if {[llength $unplaced]} {
 }
 
 # CLOCK, SCAN ENABLE AND CHAIN OF THE NEW REGISTERS
-# Each new register takes the clock leaf, scan enable net and chain position of the nearest start
-# flop of its own module, so the tree gains sinks but no level. It is stitched in just ahead of that
-# flop, whose chain grows by one.
+# Once placed, each new register takes the scan enable net of the nearest start register on its clock
+# (the same port or clock gate) and a clock leaf beside the nearest leaf of that clock, so the tree
+# gains branches but no level. It is stitched
+# into the chain just ahead of the nearest start flop of its own module, whose chain grows by one.
 set start_flops [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]] || [string match $prefix* [$inst getName]]} continue
-  dict lappend start_flops [join [lrange [split [$inst getName] .] 0 end-1] .] $inst
+  set name [plain_name [$inst getName]]
+  if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $new_names $name]} continue
+  dict lappend start_flops [join [lrange [split $name .] 0 end-1] .] $inst
 }
 
 proc nearest_flop {inst} {
   set box [$inst getBBox]
   set best {}
   set best_distance 1e30
-  set module [join [lrange [split [string range [$inst getName] [string length $::prefix] end] .] 0 end-1] .]
+  set module [join [lrange [split [plain_name [$inst getName]] .] 0 end-1] .]
   if {![dict exists $::start_flops $module]} {
     return {}
   }
@@ -225,31 +234,152 @@ proc nearest_flop {inst} {
   return $best
 }
 
-set stitched 0
-foreach register [dict get $eco new_registers] {
-  set inst [find_inst [dict get $register name]]
-  set clock [dict get $register clock]
-  if {![dict exists $clock port] || [dict get $clock port] ne "clk"} {
-    error "new register [dict get $register name] is clocked from $clock, not from the clk port"
+proc nearest_of {inst names} {
+  set box [$inst getBBox]
+  set best {}
+  set best_distance 1e30
+  foreach name $names {
+    set other [find_inst $name]
+    set other_box [$other getBBox]
+    set distance [expr {abs([$other_box xMin] - [$box xMin]) + abs([$other_box yMin] - [$box yMin])}]
+    if {$distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
   }
-  set neighbour [nearest_flop $inst]
+  return $best
+}
+
+# Clock leaves of a group: the nets at the clock pins of its start registers, each with the place of
+# its driver and the sinks that the change has added to it.
+proc leaf_driver_place {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  error "clock leaf [$net getName] has no driver"
+}
+
+set leaves [dict create]
+set leaf_places [dict create]
+dict for {group names} [dict get $eco clock_groups] {
+  set nets [dict create]
+  foreach name $names {
+    set net [[find_iterm [find_inst $name] CLK] getNet]
+    dict set nets [$net getName] $net
+    if {![dict exists $leaf_places [$net getName]]} {
+      dict set leaf_places [$net getName] [leaf_driver_place $net]
+    }
+  }
+  dict set leaves $group $nets
+}
+
+proc nearest_leaf {inst group} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best {}
+  set best_distance 1e30
+  dict for {name net} [dict get $::leaves $group] {
+    lassign [dict get $::leaf_places $name] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# New leaves: the new registers nearest to one leaf, within one square of 16 um and up to 12 at a time,
+# get a copy of that leaf's buffer, driven from the same parent net, so that they are clocked at the depth and about the
+# delay of the leaf beside them without loading it. A leaf driven by other than a buffer (a clock gate,
+# say) takes them itself.
+set clock_cluster_um 16.0
+set clock_copy_sinks 12             ;# half a leaf of the top's tree, so that a copy is no slower than its leaf
+proc clock_new_registers {} {
+  set by_leaf [dict create]
+  set cell [ord::microns_to_dbu $::clock_cluster_um]
+  foreach register [dict get $::eco new_registers] {
+    set inst [find_inst [dict get $register name]]
+    set leaf [nearest_leaf $inst [dict get $register clock_group]]
+    set box [$inst getBBox]
+    set key [list [$leaf getName] [expr {[$box xMin] / $cell}] [expr {[$box yMin] / $cell}]]
+    set part 0
+    while {[dict exists $by_leaf [concat $key $part]] && [llength [dict get $by_leaf [concat $key $part]]] >= $::clock_copy_sinks} {
+      incr part
+    }
+    dict lappend by_leaf [concat $key $part] $inst
+  }
+  set copies {}
+  dict for {key flops} $by_leaf {
+    set leaf [$::block findNet [lindex $key 0]]
+    set driver {}
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set master [$driver getMaster]
+    if {![string match BUF* [$master getName]]} {
+      foreach flop $flops {
+        [find_iterm $flop CLK] connect $leaf
+      }
+      touch $leaf
+      continue
+    }
+    set parent [[find_iterm $driver A] getNet]
+    set name eco1_clkbuf_[llength $copies]
+    set copy [odb::dbInst_create $::block $master $name]
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    [find_iterm $copy A] connect $parent
+    [find_iterm $copy Y] connect $net
+    foreach flop $flops {
+      [find_iterm $flop CLK] connect $net
+    }
+    set x 0
+    set y 0
+    foreach flop $flops {
+      set box [$flop getBBox]
+      incr x [$box xMin]
+      incr y [$box yMin]
+    }
+    $copy setLocation [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
+    $copy setPlacementStatus PLACED
+    lappend ::new_cells $copy
+    touch $parent
+    touch $net
+    lappend copies $copy
+  }
+  return [llength $copies]
+}
+
+proc stitch_new_registers {} {
+  set stitched 0
+  foreach register [dict get $::eco new_registers] {
+    set inst [find_inst [dict get $register name]]
+    set clock_like [nearest_of $inst [dict get $::eco clock_groups [dict get $register clock_group]]]
+    set net [[find_iterm $clock_like SE] getNet]
+    [find_iterm $inst SE] connect $net
+    touch $net
+    set neighbour [nearest_flop $inst]
   if {$neighbour eq {}} {
     error "no start flop lies near [dict get $register name]"
   }
-  foreach pin {CLK SE} {
-    set net [[find_iterm $neighbour $pin] getNet]
-    [find_iterm $inst $pin] connect $net
-    touch $net
+    set scan_in [find_iterm $neighbour SI]
+    set chain_net [$scan_in getNet]
+    $scan_in disconnect
+    [find_iterm $inst SI] connect $chain_net
+    set output [[find_iterm $inst QN] getNet]
+    $scan_in connect $output
+    touch $chain_net
+    touch $output
+    incr stitched
   }
-  set scan_in [find_iterm $neighbour SI]
-  set chain_net [$scan_in getNet]
-  $scan_in disconnect
-  [find_iterm $inst SI] connect $chain_net
-  set output [[find_iterm $inst QN] getNet]
-  $scan_in connect $output
-  touch $chain_net
-  touch $output
-  incr stitched
+  return $stitched
 }
 
 # DEAD LOGIC
@@ -320,6 +450,15 @@ proc lock_start_cells {status} {
     }
   }
 }
+# The new cells are spread by the global placer around the locked start cells first, since their first
+# places crowd the cells that they connect to.
+lock_start_cells lock
+global_placement -skip_initial_place -density 0.85
+detailed_placement
+lock_start_cells start
+set stitched [stitch_new_registers]
+set leaf_copies [clock_new_registers]
+global_connect
 lock_start_cells lock
 detailed_placement
 lock_start_cells start
@@ -331,7 +470,32 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $build/eco_place.congestion.rpt
+# Routing and repair may change only the nets that the change touched and the cells on them. Every
+# other net and cell of the start is kept as it is, and so is the clock tree, whose leaves gain the new
+# registers but no resized buffer or flop.
+proc keep_start {flag} {
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {$flag && [dict exists $::touched [$net getName]] && [$net getSigType] ne "CLOCK"} continue
+    $net setDoNotTouch $flag
+  }
+  set free [dict create]
+  dict for {name net} $::touched {
+    set found [$::block findNet $name]
+    if {$found eq "NULL" || [$found getSigType] eq "CLOCK"} continue
+    foreach iterm [$found getITerms] {
+      dict set free [[$iterm getInst] getName] 1
+    }
+  }
+  foreach inst [$::block getInsts] {
+    if {$flag && [dict exists $free [$inst getName]]} continue
+    if {[[$inst getMaster] isBlock]} continue
+    $inst setDoNotTouch $flag
+  }
+}
+
+keep_start 1
+global_route -end_incremental -congestion_iterations 0 -allow_congestion -congestion_report_file $build/eco_place.congestion.rpt
 
 # REPAIR OF THE CHANGE
 # Only the new and touched paths can miss, so repair reaches nothing else. Its new cells are
@@ -357,43 +521,19 @@ if {[info exists ::setup_repair_options]} {
   set setup_options $::setup_repair_options
 }
 
-# Repair may change only the nets that the change touched and the cells on them. Every other net and
-# cell of the start is kept as it is for the length of the repair.
-proc keep_start {flag} {
-  foreach net [$::block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {$flag && [dict exists $::touched [$net getName]]} continue
-    $net setDoNotTouch $flag
-  }
-  set free [dict create]
-  dict for {name net} $::touched {
-    set found [$::block findNet $name]
-    if {$found eq "NULL"} continue
-    foreach iterm [$found getITerms] {
-      dict set free [[$iterm getInst] getName] 1
-    }
-  }
-  foreach inst [$::block getInsts] {
-    if {$flag && [dict exists $free [$inst getName]]} continue
-    if {[[$inst getMaster] isBlock]} continue
-    $inst setDoNotTouch $flag
-  }
-}
-
 estimate_parasitics -global_routing
 report_corner_stage eco_place.before_repair
 set before [llength [$block getInsts]]
 global_route -start_incremental
-keep_start 1
 repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin 0 {*}$setup_options
 repair_hold
-keep_start 0
 global_connect
 lock_start_cells lock
 detailed_placement
 lock_start_cells start
-global_route -end_incremental -congestion_report_file $build/eco_place.congestion_repair.rpt
+global_route -end_incremental -congestion_iterations 0 -allow_congestion -congestion_report_file $build/eco_place.congestion_repair.rpt
+keep_start 0
 check_placement -verbose
 check_supplies
 
@@ -430,7 +570,7 @@ dict for {name net} $touched {
 set handle [open $build/eco_place.changes.rpt w]
 puts $handle "changed endpoints $moved_endpoints"
 puts $handle "new gates [llength [dict get $eco gates]]"
-puts $handle "new registers [llength [dict get $eco new_registers]], stitched $stitched"
+puts $handle "new registers [llength [dict get $eco new_registers]], stitched $stitched, on $leaf_copies new clock leaves"
 puts $handle "removed cells [llength $removed]"
 puts $handle "repair cells [expr {[llength [$block getInsts]] - $before}]"
 puts $handle "added cells [llength $added], resized cells [llength $resized]"
