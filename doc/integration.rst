@@ -8,7 +8,7 @@ quinebaug-prach integration
 west end, where all signal pins sit. The chip places it as a macro, brings
 two clocks, two resets and one supply pair to it, and connects four
 interfaces: the spectrum input and the report output on ``clk``, the
-register ring on ``ring_clk``, and scan. This is release 1.0 (tag ``v1.0``):
+register ring on ``ring_clk``, and scan. This is release 1.0 (commit ``e3c375d``):
 both levels were signed off whole under the release bars in runs tile-13 and
 top-12, from one ``make signoff`` of a clean checkout.
 
@@ -75,17 +75,26 @@ reports             ``rpt_data[39:0]`` out, then ``rpt_ready`` in and     M4    
 scan                ``scan_in[8:0]`` in, then ``scan_out[8:0]`` out       M4      131.00 to 140.46    0.55 um
 reset, scan enable  ``rst_n`` in, ``scan_en`` in                          M4      141.47, 142.96
 core clock          ``clk`` in                                            M6      144.72
-ring                ``ring_clk``, ``ring_in_data[7:0]``,                  M4      146.99 to 156.49    0.5 um
-                    ``ring_in_valid`` in, ``ring_out_data[7:0]``,
-                    ``ring_out_valid`` out, ``ring_rst_n`` in
-spectrum            ``spec_beam[2:0]``, ``spec_first``,                   M4      155.20 to 194.12    1.0 um
+ring                ``ring_clk``, ``ring_in_data[7:0]``,                  M4      146.99 to 154.96    0.5 um
+                    ``ring_in_valid`` in, ``ring_out_data[6:0]`` out
+ring and spectrum   interleaved, in the order of the table below          M4      155.20 to 156.49
+spectrum            ``spec_beam[2]``, ``spec_first``,                     M4      157.21 to 194.12    1.0 um
                     ``spec_i[15:0]``, ``spec_occasion[1:0]``,
                     ``spec_q[15:0]``, ``spec_valid``, all in
 ==================  ====================================================  ======  ==================  ==========
 
-Note that the ring and spectrum groups overlap between 155.2 and 156.5 um.
-``spec_beam[0]`` lies between ``ring_out_data[6]`` and ``ring_out_data[7]``,
-and ``spec_beam[1]`` between ``ring_out_valid`` and ``ring_rst_n``.
+The ring and spectrum groups interleave between 155.2 and 156.5 um, so the
+pins there run in this order from south to north:
+
+======================  ==========  =========
+pin                     direction   y (um)
+======================  ==========  =========
+``spec_beam[0]``        in          155.196
+``ring_out_data[7]``    out         155.484
+``ring_out_valid``      out         155.964
+``spec_beam[1]``        in          156.204
+``ring_rst_n``          in          156.492
+======================  ==========  =========
 
 
 Clocks

@@ -28,7 +28,7 @@ all ten own checks. The figure was written by a partial run
 also served as the before case of the hold-cell work (``hold_cells.rst``): its
 layouts are those of tile-10 and top-09, rebuilt from the clone.
 
-Release run (tile-13, top-12), commit e3c375d, tag v1.0
+Release run (tile-13, top-12), commit e3c375d
 -------------------------------------------------------
 
 Started 18:46 UTC, done in 60 minutes::
