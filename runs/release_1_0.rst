@@ -29,7 +29,7 @@ also served as the before case of the hold-cell work (``hold_cells.rst``): its
 layouts are those of tile-10 and top-09, rebuilt from the clone.
 
 Release run (tile-13, top-12), commit e3c375d
--------------------------------------------------------
+---------------------------------------------
 
 Started 18:46 UTC, done in 60 minutes::
 

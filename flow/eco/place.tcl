@@ -264,6 +264,7 @@ proc leaf_driver_place {net} {
 
 set leaves [dict create]
 set leaf_places [dict create]
+set ungated_group clk
 dict for {group names} [dict get $eco clock_groups] {
   set nets [dict create]
   foreach name $names {
@@ -294,9 +295,8 @@ proc nearest_leaf {inst group} {
 }
 
 # New leaves: the new registers nearest to one leaf, within one square of 16 um and up to 12 at a time,
-# get a copy of that leaf's buffer, driven from the same parent net, so that they are clocked at the depth and about the
-# delay of the leaf beside them without loading it. A leaf driven by other than a buffer (a clock gate,
-# say) takes them itself.
+# get a copy of that leaf's driver, a buffer or a clock gate, with the same inputs, so that they are
+# clocked at the depth and about the delay of the leaf beside them without loading it.
 set clock_cluster_um 16.0
 set clock_copy_sinks 12             ;# half a leaf of the top's tree, so that a copy is no slower than its leaf
 proc clock_new_registers {} {
@@ -323,20 +323,38 @@ proc clock_new_registers {} {
       }
     }
     set master [$driver getMaster]
-    if {![string match BUF* [$master getName]]} {
-      foreach flop $flops {
-        [find_iterm $flop CLK] connect $leaf
-      }
-      touch $leaf
-      continue
+    if {![regexp {^(BUF|ICG)} [$master getName]]} {
+      error "clock leaf $leaf_name is driven by [$master getName], which has no copy here"
     }
-    set parent [[find_iterm $driver A] getNet]
     set name eco1_clkbuf_[llength $copies]
     set copy [odb::dbInst_create $::block $master $name]
     set net [odb::dbNet_create $::block ${name}_net]
     $net setSigType CLOCK
-    [find_iterm $copy A] connect $parent
-    [find_iterm $copy Y] connect $net
+    # A clock gate's copy takes its clock where the nearest ungated leaf takes its own, so that it
+    # sits at the depth of the original gate's branch without a long wire back to it.
+    set local_clock {}
+    if {[string match ICG* [$master getName]]} {
+      set local_leaf [nearest_leaf [lindex $flops 0] $::ungated_group]
+      foreach iterm [$local_leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set local_clock [[find_iterm [$iterm getInst] A] getNet]
+        }
+      }
+    }
+    foreach iterm [$driver getITerms] {
+      set input_net [$iterm getNet]
+      if {$input_net eq "NULL" || [$input_net getSigType] in {POWER GROUND}} continue
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal]} {
+        [find_iterm $copy $pin] connect $net
+        continue
+      }
+      if {$pin eq "CLK" && $local_clock ne {}} {
+        set input_net $local_clock
+      }
+      [find_iterm $copy $pin] connect $input_net
+      touch $input_net
+    }
     foreach flop $flops {
       [find_iterm $flop CLK] connect $net
     }
@@ -350,7 +368,6 @@ proc clock_new_registers {} {
     $copy setLocation [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
     $copy setPlacementStatus PLACED
     lappend ::new_cells $copy
-    touch $parent
     touch $net
     lappend copies $copy
   }
