@@ -13,7 +13,7 @@ ECO_STAGE_ENV = $(TOP_STAGE_ENV) FLOW_BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) 
 
 include tools/eco.mk
 
-.PHONY: eco-source eco-synth eco-list eco-place eco-route eco-gds eco-signoff eco-model-tests
+.PHONY: eco-source eco-synth eco-list eco-place eco-route eco-gds eco-signoff eco-model-tests eco-leakage-table
 
 eco-source: $(ECO_BUILD)/stamps/source
 
@@ -87,3 +87,10 @@ $(ECO_BUILD)/prach_top.gds: $(ECO_BUILD)/stamps/gds
 ECO_SIGNOFF_OUT ?= build/signoff/prach_top_eco1
 eco-signoff: $(ECO_BUILD)/prach_top.gds
 	signoff run signoff/prach_top_eco1.toml -D tile=$(TILE_VIEWS) -j 8 --out $(ECO_SIGNOFF_OUT)
+
+# The model's measurement of the mask against release 1.0, on the same trials (about 2 minutes on
+# six processes); runs/eco1_leakage_table.rst keeps its last result.
+eco-leakage-table: eco-source
+	$(PYTHON) scripts/leakage_table.py model $(ECO_SOURCE)/model --cases tests/cases \
+	  --rst $(ECO_BUILD)/leakage_table.rst --csv $(ECO_BUILD)/leakage_table.csv > $(ECO_BUILD)/leakage_table.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/leakage_table.log; exit 1; }
