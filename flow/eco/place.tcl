@@ -64,10 +64,16 @@ proc plain_name {name} {
   return [string map [list "\\\[" "\[" "\\\]" "\]"] $name]
 }
 
+# Names as the database keeps them, with brackets escaped, so that the written netlist and the
+# extracted parasitics name the new cells and nets alike.
+proc db_name {name} {
+  return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+}
+
 proc new_net {name} {
-  set net [$::block findNet $name]
+  set net [$::block findNet [db_name $name]]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block [db_name $name]]
   }
   return $net
 }
@@ -77,7 +83,7 @@ proc create_cell {name master_name outputs} {
   if {$master eq "NULL"} {
     error "no master $master_name for $name"
   }
-  set inst [odb::dbInst_create $::block $master $name]
+  set inst [odb::dbInst_create $::block $master [db_name $name]]
   dict for {pin net_name} $outputs {
     set net [new_net $net_name]
     [find_iterm $inst $pin] connect $net
@@ -264,7 +270,6 @@ proc leaf_driver_place {net} {
 
 set leaves [dict create]
 set leaf_places [dict create]
-set ungated_group clk
 dict for {group names} [dict get $eco clock_groups] {
   set nets [dict create]
   foreach name $names {
@@ -299,6 +304,7 @@ proc nearest_leaf {inst group} {
 # clocked at the depth and about the delay of the leaf beside them without loading it.
 set clock_cluster_um 16.0
 set clock_copy_sinks 12             ;# half a leaf of the top's tree, so that a copy is no slower than its leaf
+set clock_parents [dict create]
 proc clock_new_registers {} {
   set by_leaf [dict create]
   set cell [ord::microns_to_dbu $::clock_cluster_um]
@@ -324,23 +330,12 @@ proc clock_new_registers {} {
     }
     set master [$driver getMaster]
     if {![regexp {^(BUF|ICG)} [$master getName]]} {
-      error "clock leaf $leaf_name is driven by [$master getName], which has no copy here"
+      error "clock leaf [lindex $key 0] is driven by [$master getName], which has no copy here"
     }
     set name eco1_clkbuf_[llength $copies]
     set copy [odb::dbInst_create $::block $master $name]
     set net [odb::dbNet_create $::block ${name}_net]
     $net setSigType CLOCK
-    # A clock gate's copy takes its clock where the nearest ungated leaf takes its own, so that it
-    # sits at the depth of the original gate's branch without a long wire back to it.
-    set local_clock {}
-    if {[string match ICG* [$master getName]]} {
-      set local_leaf [nearest_leaf [lindex $flops 0] $::ungated_group]
-      foreach iterm [$local_leaf getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set local_clock [[find_iterm [$iterm getInst] A] getNet]
-        }
-      }
-    }
     foreach iterm [$driver getITerms] {
       set input_net [$iterm getNet]
       if {$input_net eq "NULL" || [$input_net getSigType] in {POWER GROUND}} continue
@@ -349,11 +344,15 @@ proc clock_new_registers {} {
         [find_iterm $copy $pin] connect $net
         continue
       }
-      if {$pin eq "CLK" && $local_clock ne {}} {
-        set input_net $local_clock
-      }
       [find_iterm $copy $pin] connect $input_net
       touch $input_net
+      if {[$input_net getSigType] eq "CLOCK"} {
+        foreach other [$input_net getITerms] {
+          if {[$other isOutputSignal]} {
+            dict set ::clock_parents [[$other getInst] getName] 1
+          }
+        }
+      }
     }
     foreach flop $flops {
       [find_iterm $flop CLK] connect $net
@@ -487,26 +486,17 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-# Routing and repair may change only the nets that the change touched and the cells on them. Every
-# other net and cell of the start is kept as it is, and so is the clock tree, whose leaves gain the new
-# registers but no resized buffer or flop.
+# Routing and repair may change only the nets that the change touched, by buffers and new cells. Every
+# start cell keeps its size and place, since a resized cell pushes its locked neighbours aside, and
+# the clock tree keeps its nets.
 proc keep_start {flag} {
   foreach net [$::block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     if {$flag && [dict exists $::touched [$net getName]] && [$net getSigType] ne "CLOCK"} continue
     $net setDoNotTouch $flag
   }
-  set free [dict create]
-  dict for {name net} $::touched {
-    set found [$::block findNet $name]
-    if {$found eq "NULL" || [$found getSigType] eq "CLOCK"} continue
-    foreach iterm [$found getITerms] {
-      dict set free [[$iterm getInst] getName] 1
-    }
-  }
   foreach inst [$::block getInsts] {
-    if {$flag && [dict exists $free [$inst getName]]} continue
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || ![dict exists $::start_cells [$inst getName]]} continue
     $inst setDoNotTouch $flag
   }
 }
@@ -541,12 +531,13 @@ if {[info exists ::setup_repair_options]} {
 estimate_parasitics -global_routing
 report_corner_stage eco_place.before_repair
 set before [llength [$block getInsts]]
+# Repair legalizes its buffers as it goes and would push start cells aside, so they stay locked.
 global_route -start_incremental
+lock_start_cells lock
 repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin 0 {*}$setup_options
 repair_hold
 global_connect
-lock_start_cells lock
 detailed_placement
 lock_start_cells start
 global_route -end_incremental -congestion_iterations 0 -allow_congestion -congestion_report_file $build/eco_place.congestion_repair.rpt
@@ -593,7 +584,7 @@ puts $handle "repair cells [expr {[llength [$block getInsts]] - $before}]"
 puts $handle "added cells [llength $added], resized cells [llength $resized]"
 puts $handle "nets to route again $rerouted, emptied nets $empty_nets"
 close $handle
-foreach {kind names} [list added $added removed $removed resized $resized] {
+foreach {kind names} [list added $added removed $removed resized $resized clock_parents [dict keys $clock_parents]] {
   set handle [open $build/eco_place.$kind.txt w]
   puts $handle [join [lsort $names] \n]
   close $handle
