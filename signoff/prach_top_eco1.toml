@@ -1,4 +1,4 @@
-include = ["signoff/prach_top.limits.toml", "signoff/prach_top.bumps.toml"]
+include = ["signoff/prach_top.limits.toml", "signoff/prach_top.bumps.toml", "signoff/prach_top_eco1.frozen.toml"]
 name = "prach_top_eco1"
 design = "build/eco1/src/design.json"
 
@@ -72,11 +72,11 @@ built = "build/prach_top/bumps.toml"
 
 # FROZEN LAYOUT OF RELEASE 1.0
 # The ECO starts from the routed top of release 1.0 as make signoff builds it. Pins, their order, the
-# outline, every start cell's place and the clock tree stay as they are.
-[frozen]
-start = "build/prach_top/detail_route.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "functional ECO of the search on the routed top of release 1.0"
+# outline, every start cell's place and the clock tree stay as they are, but for the cells that the
+# included [frozen] table lists by cause. The committed table must equal the one of this layout.
+[[rebuilt]]
+committed = "signoff/prach_top_eco1.frozen.toml"
+built = "build/eco1/frozen.toml"
 
 # MUTANTS OF THE CHANGE
 # Every module but the search and its preamble store is the one of release 1.0, whose mutants prach_top's
@@ -191,10 +191,6 @@ reason = "unchanged by the ECO; drawn by the run of release 1.0"
 
 [[mutants.keep]]
 module = "prach_tile_spec_writer"
-reason = "unchanged by the ECO; drawn by the run of release 1.0"
-
-[[mutants.keep]]
-module = "prach_top"
 reason = "unchanged by the ECO; drawn by the run of release 1.0"
 
 [[mutants.keep]]

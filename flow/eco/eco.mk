@@ -74,8 +74,17 @@ $(ECO_BUILD)/detail_route.odb: $(ECO_BUILD)/stamps/eco_route
 	$(ECO_STAGE_ENV) FLOW_STAGE=eco_route FLOW_THREADS=8 $(TOP_PNR) flow/eco/route.tcl \
 	  > $(ECO_BUILD)/eco_route.log 2>&1 || (tail -20 $(ECO_BUILD)/eco_route.log; rm -f $@; exit 1)
 
+# The [frozen] table of the ECO's sign-off lists every cell that the change added, removed or resized.
+# Sign-off compares the committed copy with this one; make eco-frozen renews the committed copy.
+$(ECO_BUILD)/frozen.toml: $(ECO_BUILD)/eco_place.odb scripts/eco_frozen.py
+	$(PYTHON) scripts/eco_frozen.py --build $(ECO_BUILD) --start $(ECO_START).def --out $@
+
+.PHONY: eco-frozen
+eco-frozen: $(ECO_BUILD)/frozen.toml
+	cp $< signoff/prach_top_eco1.frozen.toml
+
 # The merged layout takes the same tile GDS as release 1.0.
-eco-gds: $(ECO_BUILD)/prach_top.gds
+eco-gds: $(ECO_BUILD)/prach_top.gds $(ECO_BUILD)/frozen.toml
 
 $(ECO_BUILD)/stamps/gds: $(ECO_BUILD)/detail_route.odb FORCE
 	@$(call stamp,$(ECO_BUILD)/detail_route.def flow/top/gds.py $(TILE_VIEWS)/prach_tile.gds)
