@@ -1682,10 +1682,21 @@ second list, so the testbench's known misses are kept here.
        counter, which every stage start sets to 0 before use. A rerun of the
        draw with the new checks catches 27 of 30 and 17 of 20.
    * - adjacent preambles, strong signal
-     - From 7 dB above a receiver-set threshold the first sidelobe of a
-       zero-delay peak, in the neighbour window's second-to-last bin, gives a
-       second report (2 of 75 trials at 7 dB). Strict xfail
-       ``test_adjacent_preamble_strong_signal_single_report``.
+     - Release 1.0: from 7 dB above a receiver-set threshold the first
+       sidelobe of a zero-delay peak, in the neighbour window's
+       second-to-last bin, gives a second report (2 of 75 trials at 7 dB).
+       Strict xfail ``test_adjacent_preamble_strong_signal_single_report``.
+       Release 1.1's leakage mask removes it, and the test is an ordinary one
+       in the patched copy.
+   * - leakage mask, exact ties
+     - Patched copy: a source replaced on equal peaks (``>=``) and
+       ``M >> k`` in place of ``(M - 1) >> k`` change a decision only where
+       two 32-bit values are exactly equal, which no case sets up. Both passed
+       the bench as hand-made mutants.
+   * - leakage mask, fractional Doppler
+     - A strong preamble at half a subcarrier of Doppler shift also puts true
+       correlation peaks into other preambles' windows, which the mask does
+       not remove (specification, Leakage mask). No test sends one.
    * - sustained occasion spacing
      - Four occasions 153,600 cycles apart (614,400 cycles) are tested in the
        model's schedule only, since the bench runs in under 40 s.
