@@ -13,7 +13,7 @@ ECO_STAGE_ENV = $(TOP_STAGE_ENV) FLOW_BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) 
 
 include tools/eco.mk
 
-.PHONY: eco-source eco-synth eco-list eco-place eco-route eco-gds eco-signoff eco-model-tests eco-leakage-table
+.PHONY: eco-source eco-synth eco-list eco-place eco-route eco-gds eco-signoff eco-model-tests eco-leakage-table eco-fix
 
 eco-source: $(ECO_BUILD)/stamps/source
 
@@ -58,7 +58,8 @@ $(ECO_BUILD)/eco_list.json: $(ECO_BUILD)/stamps/eco_list
 
 # LAYOUT OF THE CHANGE
 eco-place: $(ECO_BUILD)/eco_place.odb
-eco-route: $(ECO_BUILD)/detail_route.odb
+eco-route: $(ECO_BUILD)/eco_route.odb
+eco-fix: $(ECO_BUILD)/detail_route.odb
 
 $(ECO_BUILD)/stamps/eco_place: $(ECO_BUILD)/eco_list.json FORCE
 	@$(call stamp,flow/eco/place.tcl $(TOP_INPUTS) $(ECO_BUILD)/eco_list.json $(ECO_START).odb $(TOP_LATE_VIEWS))
@@ -70,9 +71,17 @@ $(ECO_BUILD)/eco_place.odb: $(ECO_BUILD)/stamps/eco_place
 $(ECO_BUILD)/stamps/eco_route: $(ECO_BUILD)/eco_place.odb FORCE
 	@$(call stamp,flow/eco/route.tcl $(TOP_INPUTS) $(ECO_BUILD)/eco_place.odb $(TOP_LATE_VIEWS))
 
-$(ECO_BUILD)/detail_route.odb: $(ECO_BUILD)/stamps/eco_route
+$(ECO_BUILD)/eco_route.odb: $(ECO_BUILD)/stamps/eco_route
 	$(ECO_STAGE_ENV) FLOW_STAGE=eco_route FLOW_THREADS=8 $(TOP_PNR) flow/eco/route.tcl \
 	  > $(ECO_BUILD)/eco_route.log 2>&1 || (tail -20 $(ECO_BUILD)/eco_route.log; rm -f $@; exit 1)
+
+# The last misses of the routed change, repaired on its extraction with every start cell kept.
+$(ECO_BUILD)/stamps/eco_fix: $(ECO_BUILD)/eco_route.odb FORCE
+	@$(call stamp,flow/eco/fix.tcl $(TOP_INPUTS) $(ECO_BUILD)/eco_route.odb $(TOP_LATE_VIEWS))
+
+$(ECO_BUILD)/detail_route.odb: $(ECO_BUILD)/stamps/eco_fix
+	$(ECO_STAGE_ENV) FLOW_STAGE=eco_fix FLOW_THREADS=8 $(ECO_PNR) flow/eco/fix.tcl \
+	  > $(ECO_BUILD)/eco_fix.log 2>&1 || (tail -20 $(ECO_BUILD)/eco_fix.log; rm -f $@; exit 1)
 
 # The [frozen] table of the ECO's sign-off lists every cell that the change added, removed or resized.
 # Sign-off compares the committed copy with this one; make eco-frozen renews the committed copy.
