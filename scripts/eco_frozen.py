@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The [frozen] table of the ECO's sign-off: every cell that the ECO added, removed or resized, by cause."""
+"""The [frozen] table of the ECO's sign-off: the start cells that the ECO removed or resized and its new clock sinks."""
 import argparse
 import json
 import re
@@ -28,35 +28,32 @@ def main():
     added = names(build / "eco_place.added.txt")
     removed = names(build / "eco_place.removed.txt")
     resized = names(build / "eco_place.resized.txt")
-    parents = names(build / "eco_place.clock_parents.txt")
 
     registers = sorted(register["name"] for register in eco["new_registers"])
     missing = sorted(set(registers) - set(added))
     if missing:
         raise SystemExit(f"eco_frozen: new registers missing from the added cells: {missing[:3]}")
-    gates = [name for name in added if name.startswith("eco1_")]
-    repair = sorted(set(added) - set(registers) - set(gates))
-    for name in removed + resized + parents:
+    for name in removed + resized:
         if re.search(r"[*\"]", name):
             raise SystemExit(f"eco_frozen: cell name {name} can't be listed")
 
+    copies = [name for name in added if name.startswith("eco1_clkbuf_")]
     text = HEADER + f'''[frozen]
 start = "{args.start}"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "functional ECO of the search on the routed top of release 1.0: the leakage mask of release 1.1"
 except = [
-  # new gates of the change and the copies of clock leaves and gates that clock its registers
-  "eco1_*",
+  # copies of clock leaves that clock the change's registers ({len(copies)})
+  "eco1_clkbuf_*",
   # registers of the change, new sinks of the clock tree ({len(registers)})
-{toml_list(registers)}  # buffers and hold cells that repair of the change added on its nets ({len(repair)})
-{toml_list(repair)}  # start gates that the change left without loads ({len(removed)})
+{toml_list(registers)}  # start gates that the change left without loads ({len(removed)})
 {toml_list(removed)}  # start cells resized by repair of the change ({len(resized)})
-{toml_list(resized)}  # start clock cells that also drive a copy of one of their leaves ({len(parents)})
-{toml_list(parents)}]
+{toml_list(resized)}]
 '''
     Path(args.out).write_text(text)
-    print(f"eco_frozen: {len(gates)} new gates and leaf copies, {len(registers)} registers, {len(repair)} repair "
-          f"cells, {len(removed)} removed and {len(resized)} resized start cells, {len(parents)} clock parents")
+    print(f"eco_frozen: {len(copies)} clock leaf copies and {len(registers)} registers added, {len(removed)} removed "
+          f"and {len(resized)} resized start cells; the {len(added) - len(copies) - len(registers)} new gates and "
+          f"repair cells change no start cell and are not listed")
 
 
 if __name__ == "__main__":

@@ -80,41 +80,14 @@ built = "build/eco1/frozen.toml"
 
 # MUTANTS OF THE CHANGE
 # Every module but the search and its preamble store is the one of release 1.0, whose mutants prach_top's
-# own run draws. The draws of this run all fall into the changed modules.
+# own run draws. The units beside the search are kept here, so that this run draws in the search, its
+# store and the detector and top modules that hold them. A kept module's submodules are kept with it.
 [[mutants.keep]]
 module = "prach_async_fifo"
 reason = "unchanged by the ECO; drawn by the run of release 1.0"
 
 [[mutants.keep]]
-module = "prach_clock_gate"
-reason = "unchanged by the ECO; drawn by the run of release 1.0"
-
-[[mutants.keep]]
 module = "prach_config"
-reason = "unchanged by the ECO; drawn by the run of release 1.0"
-
-[[mutants.keep]]
-module = "prach_detector"
-reason = "unchanged by the ECO; drawn by the run of release 1.0"
-
-[[mutants.keep]]
-module = "prach_fft_butterfly"
-reason = "unchanged by the ECO; drawn by the run of release 1.0"
-
-[[mutants.keep]]
-module = "prach_fft_control"
-reason = "unchanged by the ECO; drawn by the run of release 1.0"
-
-[[mutants.keep]]
-module = "prach_fft_scale"
-reason = "unchanged by the ECO; drawn by the run of release 1.0"
-
-[[mutants.keep]]
-module = "prach_fft_twiddle"
-reason = "unchanged by the ECO; drawn by the run of release 1.0"
-
-[[mutants.keep]]
-module = "prach_fft_twiddle_mult"
 reason = "unchanged by the ECO; drawn by the run of release 1.0"
 
 [[mutants.keep]]
@@ -142,55 +115,11 @@ module = "prach_root_params"
 reason = "unchanged by the ECO; drawn by the run of release 1.0"
 
 [[mutants.keep]]
-module = "prach_root_rom"
-reason = "unchanged by the ECO; drawn by the run of release 1.0"
-
-[[mutants.keep]]
 module = "prach_scheduler"
 reason = "unchanged by the ECO; drawn by the run of release 1.0"
 
 [[mutants.keep]]
-module = "prach_sram_256x128"
-reason = "unchanged by the ECO; drawn by the run of release 1.0"
-
-[[mutants.keep]]
-module = "prach_sram_256x32"
-reason = "unchanged by the ECO; drawn by the run of release 1.0"
-
-[[mutants.keep]]
-module = "prach_sram_256x34"
-reason = "unchanged by the ECO; drawn by the run of release 1.0"
-
-[[mutants.keep]]
-module = "prach_sync_2ff"
-reason = "unchanged by the ECO; drawn by the run of release 1.0"
-
-[[mutants.keep]]
 module = "prach_tile"
-reason = "unchanged by the ECO; drawn by the run of release 1.0"
-
-[[mutants.keep]]
-module = "prach_tile_conj_mult"
-reason = "unchanged by the ECO; drawn by the run of release 1.0"
-
-[[mutants.keep]]
-module = "prach_tile_load"
-reason = "unchanged by the ECO; drawn by the run of release 1.0"
-
-[[mutants.keep]]
-module = "prach_tile_power"
-reason = "unchanged by the ECO; drawn by the run of release 1.0"
-
-[[mutants.keep]]
-module = "prach_tile_readout"
-reason = "unchanged by the ECO; drawn by the run of release 1.0"
-
-[[mutants.keep]]
-module = "prach_tile_ring_node"
-reason = "unchanged by the ECO; drawn by the run of release 1.0"
-
-[[mutants.keep]]
-module = "prach_tile_spec_writer"
 reason = "unchanged by the ECO; drawn by the run of release 1.0"
 
 [[mutants.keep]]
@@ -206,12 +135,20 @@ module = "prach_top_ring_send"
 reason = "unchanged by the ECO; drawn by the run of release 1.0"
 
 [[mutants.keep]]
-module = "prach_twiddle_rom"
-reason = "unchanged by the ECO; drawn by the run of release 1.0"
-
-[[mutants.keep]]
 module = "prach_window_gen"
 reason = "unchanged by the ECO; drawn by the run of release 1.0"
+
+# NAMES OF THE MASK'S REGISTER ARRAYS
+# Sign-off's RTL reader names these two-entry register arrays with one flattened index
+# (source_peak[0] to [63]), while synthesis keeps both (source_peak[1][20]), so the rtl check pairs
+# none of them and their cones rest on its random runs. The equiv check proves the final netlist
+# equal to the synthesis register by register, these registers included.
+[[retimed]]
+registers = ["u_detector.u_search.source_peak*", "u_detector.u_search.source_bin*", "u_detector.u_search.source_offset*",
+  "u_detector.u_search.leak_quotient*", "u_detector.u_search.leak_high_quotient*", "u_detector.u_search.leak_low_sum*",
+  "u_detector.u_search.leak_limit*", "u_detector.u_search.leak_shift*", "u_detector.u_search.leak_inexact*",
+  "u_detector.u_search.stronger_high*", "u_detector.u_search.stronger_low*"]
+reason = "sign-off's RTL reader flattens the indices of these register arrays, which synthesis keeps"
 
 # TARGETS OF THE ECO
 # Twice the estimate from the synthesis of the patched copy: 3,598 gates and 664 registers that the routed
