@@ -8,7 +8,9 @@ the hold allowance too. The top's rows time the tile ports on a stand-in view of
 top-04) or on a timing model written from the placed tile (top-05), so their port paths are estimates.
 From tile-06 and top-06 on, the stages hold both corners, the hold column gives the fast corner (FF),
 where hold is tightest, and the routed slack is on extracted wires. Top-06 and top-07 give the flow's
-own routed slack, top-08 sign-off's.
+own routed slack, top-08 sign-off's. The eco1 rows are the ECO of release 1.1 on the routed top of
+release 1.0, with the flow's own extraction in eco1-01 to eco1-04 and sign-off's in eco1-05 and
+eco1-06.
 
 =======  ==========  =====================================  ======  ======  ======  ==========  ==========  ======================================  =========================
 run      level       stage reached                          WNS ps  TNS ps  hold    overflow    DRC         area                                    record
@@ -26,6 +28,7 @@ tile-10  prach_tile  whole sign-off run, SIGNOFF PASS       +21.9   0       +11.
 tile-11  prach_tile  clean make signoff at 8f13f38, FAIL    +21.9   0       +11.6   0           0           record lacked tile_aspect_ratio         `release_1_0.rst`_
 tile-12  prach_tile  scan order by leaf, hold pads misses   +27.1   0       +5.5    0           not run     3,917 um2 of cells, 851 hold cells      `hold_cells.rst`_
 tile-13  prach_tile  release run at e3c375d, SIGNOFF PASS   +27.1   0       +5.5    0           0           IR 0.17%, mutants 27 of 30, 17 of 20    `release_1_0.rst`_
+tile-14  prach_tile  rebuilt later, SIGNOFF PASS            +27.1   0       +5.5    0           0           26,834 cells, 32.164 mW, as tile-13     `eco1_layout.rst`_
 top-01   prach_top   placed over the planned tile outline   +59     0       +8      not routed  not routed  4,118 um2 of cells, die 199,165 um2     `top_01_planned_outline.rst`_
 top-02   prach_top   placed with scan chains                +41     0       +22     not routed  not routed  4,798 um2 of cells, die 199,165 um2     `top_02_scan_chains.rst`_
 top-03   prach_top   as top-02 over a 164 x 132 um tile     +39     0       +22     not routed  not routed  4,799 um2 of cells, die 209,213 um2     `top_02_scan_chains.rst`_
@@ -39,6 +42,12 @@ top-09   prach_top   whole sign-off run, SIGNOFF PASS       +43.6   0       +11.
 top-10   prach_top   clean make signoff at 8f13f38, FAIL    +43.6   0       +11.0   0           0           levels (tile-11 failed), rest passed    `release_1_0.rst`_
 top-11   prach_top   over tile-12, hold pads misses         +29.9   0       +11.5   0           not run     29,062 cells, 1,522 hold cells          `hold_cells.rst`_
 top-12   prach_top   release run at e3c375d, SIGNOFF PASS   +29.9   0       +11.5   0           0           IR 0.98%, flat skew 95.3 ps             `release_1_0.rst`_
+eco1-01  prach_top   ECO flow trial, one new register       +38.1   0       +9.1    0           0           21 gates, 14 repair cells               `eco1_layout.rst`_
+eco1-02  prach_top   ECO of the mask with multipliers       -811    n/a     -462    not routed  not routed  664 registers, 3,598 gates, placed      `eco1_layout.rst`_
+eco1-03  prach_top   ECO, power-of-two noise allowance      -156    -9002   +8.4    0           0           528 registers, 1,871 gates              `eco1_layout.rst`_
+eco1-04  prach_top   ECO, pipelined mask, sign-off FAIL     -58.3   -306    -8.1    0           0           237 start cells moved, 805 resized      `eco1_layout.rst`_
+eco1-05  prach_top   start cells locked, sign-off FAIL      -38.4   -209    -0.2    0           0           DRC, LVS pass; 265.6 mW, IR 1.17%       `eco1_layout.rst`_
+eco1-06  prach_top   fix stage, sign-off FAIL on setup      -20.3   -112    +16.6   0           0           4,969 cells added, 0 moved              `eco1_layout.rst`_
 =======  ==========  =====================================  ======  ======  ======  ==========  ==========  ======================================  =========================
 
 .. _tile_01_outline.rst: tile_01_outline.rst
@@ -56,3 +65,4 @@ top-12   prach_top   release run at e3c375d, SIGNOFF PASS   +29.9   0       +11.
 .. _top_09_signoff.rst: top_09_signoff.rst
 .. _hold_cells.rst: hold_cells.rst
 .. _release_1_0.rst: release_1_0.rst
+.. _eco1_layout.rst: eco1_layout.rst

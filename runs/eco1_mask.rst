@@ -32,7 +32,7 @@ Model figures
 -------------
 
 From ``make eco-leakage-table`` (``scripts/leakage_table.py``, 93 s on six
-processes), kept whole in `eco1_leakage_table.rst`_. Release 1.0 against
+processes), kept whole in ``runs/eco1_leakage_table.rst``. Release 1.0 against
 release 1.1:
 
 ======================================================  =============  =============
