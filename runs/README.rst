@@ -47,7 +47,7 @@ eco1-02  prach_top   ECO of the mask with multipliers       -811    n/a     -462
 eco1-03  prach_top   ECO, power-of-two noise allowance      -156    -9002   +8.4    0           0           528 registers, 1,871 gates              `eco1_layout.rst`_
 eco1-04  prach_top   ECO, pipelined mask, sign-off FAIL     -58.3   -306    -8.1    0           0           237 start cells moved, 805 resized      `eco1_layout.rst`_
 eco1-05  prach_top   start cells locked, sign-off FAIL      -38.4   -209    -0.2    0           0           DRC, LVS pass; 265.6 mW, IR 1.17%       `eco1_layout.rst`_
-eco1-06  prach_top   fix stage, sign-off FAIL on setup      -20.3   -112    +16.6   0           0           4,969 cells added, 0 moved              `eco1_layout.rst`_
+eco1-06  prach_top   fix stage, sign-off FAIL on setup      -20.3   -112    +0.0    0           0           4,969 cells added, 0 moved              `eco1_layout.rst`_
 =======  ==========  =====================================  ======  ======  ======  ==========  ==========  ======================================  =========================
 
 .. _tile_01_outline.rst: tile_01_outline.rst

@@ -91,15 +91,46 @@ to eco1-06, the tile's whole run (tile-14, this session's rebuild of release
 - eco1-05: frozen failed only on except names that match no change (new cells
   are not changes), setup -38.4 ps and hold -0.2 ps. DRC (3 of 3 items), LVS,
   power (265.6 mW) and IR (1.17%) passed.
-- eco1-06: see the report lines below.
+- eco1-06 (``signoff run signoff/prach_top_eco1.toml --record``, 31 min):
+  frozen, equivalence, parasitics, electrical, clocks, routing, DRC, LVS,
+  power, IR, the bench, gate-level simulation, coverage and mutants passed.
+  Report lines::
+
+    PASS  frozen       6 of 6 items passed
+          note: placement: frozen.except allows 22 changes
+          note: clock_tree: frozen.except allows 768 changes
+    PASS  equiv        6 of 6 items passed
+    FAIL  slack        41 of 42 items passed
+          fail setup/func/SS: -0.02032 ns (at least 0), u_detector.u_search.leak_quotient[1][0]$_SDFF_PP0_/QN
+          to u_detector.u_search.leak_low_sum[1][15]$_SDFF_PP0_/D; 11 of 19036 endpoints miss, by 0.1122 ns in all
+    PASS  mutants      16 of 16 items passed
+    ERROR rtl          0 of 1 items passed
+          error run: nothing behind [[retimed]] changed in the random cycles (u_detector.u_search.masked, ...)
+
+  Figures: cells added 4,969, removed 22, resized 0, moved 0, nets rerouted
+  7,343, 34,009 placed cells, power 265.6 mW, static drop 1.17%, hold +0.008
+  ps at FF, mutants 28 of 30 and 19 of 20 (all drawn in the search, its store
+  and the detector and top modules), coverage 99.0% of lines and 98.2% of
+  branches. The verdict is SIGNOFF FAIL on slack and rtl, which
+  ``signoff/pending`` now lists. The goals cells_added (at most 8,524) and
+  cells_moved (at most 2) pass.
+- Flat timing of both levels on eco1-06 (``make flat-timing`` with the ECO's
+  and tile-14's runs): setup -20.8 ps at SS on the same path, hold -4.9 ps at
+  FF from ``spec_i[4]`` into ``u_scheduler.in_i``, and skew across both levels
+  219.2 ps at SS and 151.9 ps at FF (655.9 to 875.2 ps at SS), against 95.3 ps
+  and 46.9 ps in release 1.0. The tiles alone keep 46.9 ps.
 
 Still open
 ----------
 
 - Setup -20.3 ps at SS on 11 ends, from ``leak_quotient`` to ``leak_low_sum``
   (the low half of the leakage limit), across the spread cells.
-- The new registers' clock arrives up to 867 ps, against 747.6 ps before, so
-  the skew across both levels (95.3 ps in release 1.0) cannot stay under
-  100 ps. The change needs either a clock tree built for its registers, whose
+- Hold -4.9 ps at FF in flat timing from ``spec_i[4]`` into the scheduler,
+  a start path that the change's repair and routing touched. Not traced.
+- The rtl check cannot pair the mask's register arrays (``signoff/pending``).
+- No whole ``make signoff RELEASE=1`` of release 1.1, no hand-off package and
+  no integration notes for it, since the layout does not meet its targets.
+- The new registers' clock arrives up to 875 ps at SS in flat timing, against
+  747.6 ps before, so the skew across both levels is 219.2 ps against 100 ps. The change needs either a clock tree built for its registers, whose
   buffers are as deep as the leaves beside them and load no start buffer, or
   room near the search, which the locked column does not give.
