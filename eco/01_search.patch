@@ -82,14 +82,24 @@ index fac0e23..9ed4cbe 100644
      end
    end
  
-diff --git a/rtl/prach_search.sv b/rtl/prach_search.sv
-index 947a7cb..f15e1dd 100644
---- a/rtl/prach_search.sv
-+++ b/rtl/prach_search.sv
-@@ -23,6 +23,13 @@ module prach_search
- );
- 
-   localparam logic [9:0] LAST_BIN = 10'd1023;
+diff --git a/rtl/prach_leak_limit.sv b/rtl/prach_leak_limit.sv
+new file mode 100644
+index 0000000..822ed3f
+--- /dev/null
++++ b/rtl/prach_leak_limit.sv
+@@ -0,0 +1,103 @@
++// Leakage limit of one mask source and the compare of a window peak with it.
++module prach_leak_limit (
++  input  logic        clk,
++  input  logic        rst,
++  input  logic [9:0]  mask_bin,
++  input  logic [9:0]  source_bin,
++  input  logic [31:0] source_peak,
++  input  logic [33:0] noise_allowance,
++  input  logic [31:0] fetch_peak,
++  output logic        covers
++);
++
 +  localparam int         MASK_STEPS = 17;
 +
 +  // Leakage mask steps: from distance MASK_FROM in bins on, the shift is MASK_SHIFT.
@@ -97,10 +107,95 @@ index 947a7cb..f15e1dd 100644
 +                                                   10'd30, 10'd46, 10'd68, 10'd90, 10'd134, 10'd195, 10'd306, 10'd511};
 +  localparam logic [4:0] MASK_SHIFT [MASK_STEPS] = '{5'd0, 5'd3, 5'd4, 5'd5, 5'd6, 5'd7, 5'd8, 5'd9, 5'd10, 5'd11,
 +                                                    5'd12, 5'd13, 5'd14, 5'd15, 5'd16, 5'd17, 5'd18};
- 
-   // INPUT REGISTERS
-   logic        in_valid;
-@@ -235,6 +242,66 @@ module prach_search
++
++  logic [9:0]  source_offset;      // peak bin less source bin, mod 1024
++  logic [4:0]  leak_shift;
++  logic [31:0] leak_quotient;
++  logic        leak_inexact;       // nonzero remainder of the source peak below the shift
++  logic [8:0]  leak_byte_sum;      // lowest byte of the limit and its carry
++  logic [23:0] leak_upper_quotient;
++  logic [16:0] leak_low_sum;
++  logic [15:0] leak_high_quotient;
++  logic [18:0] leak_high_sum;
++  logic [31:0] leak_limit;
++  logic        leak_limit_over;    // limit at or above 2^32
++
++  logic        stronger_high;
++  logic        stronger_equal;
++  logic        stronger_low;
++  logic        within_high;
++  logic        within_equal;
++  logic        within_low;
++
++  assign leak_high_sum = 19'(noise_allowance[33:16]) + 19'(leak_high_quotient) + 19'(leak_low_sum[16]);
++
++  // Offset, shift, quotient and limit
++  // The low half of the sum takes two stages, a byte and then the next byte with its carry, because the mask's
++  // cells lie far apart in the routed top.
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      source_offset <= '0;
++      leak_shift <= '0;
++      leak_quotient <= '0;
++      leak_inexact <= 1'b0;
++      leak_byte_sum <= '0;
++      leak_upper_quotient <= '0;
++      leak_low_sum <= '0;
++      leak_high_quotient <= '0;
++      leak_limit <= '0;
++      leak_limit_over <= 1'b0;
++    end else begin
++      source_offset <= mask_bin - source_bin;
++
++      // The circular distance is at least MASK_FROM when the offset lies from MASK_FROM to 1024 - MASK_FROM.
++      leak_shift <= '0;
++      for (int step = 0; step < MASK_STEPS; step++) begin
++        if (source_offset >= MASK_FROM[step] && source_offset <= 10'(11'd1024 - 11'(MASK_FROM[step]))) begin
++          leak_shift <= MASK_SHIFT[step];
++        end
++      end
++
++      leak_quotient <= source_peak >> leak_shift;
++      leak_inexact <= (source_peak & ~(32'hFFFF_FFFF << leak_shift)) != 32'd0;
++
++      leak_byte_sum <= 9'(noise_allowance[7:0]) + 9'(leak_quotient[7:0]) + 9'(leak_inexact);
++      leak_upper_quotient <= leak_quotient[31:8];
++
++      leak_low_sum <= {9'(noise_allowance[15:8]) + 9'(leak_upper_quotient[7:0]) + 9'(leak_byte_sum[8]), leak_byte_sum[7:0]};
++      leak_high_quotient <= leak_upper_quotient[23:8];
++
++      leak_limit <= {leak_high_sum[15:0], leak_low_sum[15:0]};
++      leak_limit_over <= leak_high_sum[18:16] != 3'd0;
++    end
++  end
++
++  // Peak against source and limit, in halves
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      stronger_high <= 1'b0;
++      stronger_equal <= 1'b0;
++      stronger_low <= 1'b0;
++      within_high <= 1'b0;
++      within_equal <= 1'b0;
++      within_low <= 1'b0;
++    end else begin
++      stronger_high <= source_peak[31:16] > fetch_peak[31:16];
++      stronger_equal <= source_peak[31:16] == fetch_peak[31:16];
++      stronger_low <= source_peak[15:0] > fetch_peak[15:0];
++      within_high <= leak_limit_over || fetch_peak[31:16] < leak_limit[31:16];
++      within_equal <= !leak_limit_over && fetch_peak[31:16] == leak_limit[31:16];
++      within_low <= fetch_peak[15:0] < leak_limit[15:0];
++    end
++  end
++
++  assign covers = (stronger_high || (stronger_equal && stronger_low)) && (within_high || (within_equal && within_low));
++
++endmodule
+diff --git a/rtl/prach_search.sv b/rtl/prach_search.sv
+index 947a7cb..535ae91 100644
+--- a/rtl/prach_search.sv
++++ b/rtl/prach_search.sv
+@@ -235,6 +235,75 @@ module prach_search
      end
    end
  
@@ -108,13 +203,19 @@ index 947a7cb..f15e1dd 100644
 +  // Commits arrive in settle order, so the two largest window peaks of the job are final after the commit of
 +  // finish step 3. Equal peaks keep the earlier source. The source's preamble is not kept, because no window
 +  // of a preamble can be stronger than that preamble's own strongest window.
-+  logic [31:0] source_peak [2];
-+  logic [9:0]  source_bin [2];
++  logic [31:0] first_peak;
++  logic [9:0]  first_bin;
++  logic [31:0] second_peak;
++  logic [9:0]  second_bin;
 +  logic        source_pending;
-+  logic        source_above_high [2];
-+  logic        source_equal_high [2];
-+  logic        source_above_low [2];
-+  logic        source_above [2];
++  logic        above_first_high;
++  logic        equal_first_high;
++  logic        above_first_low;
++  logic        above_second_high;
++  logic        equal_second_high;
++  logic        above_second_low;
++  logic        above_first;
++  logic        above_second;
 +
 +  // The compares with the commit are registered and the sources update a cycle later, from commit_peak and
 +  // commit_bin, which hold until the next commit. Commits are at least three cycles apart (windows span 18 bins
@@ -122,38 +223,41 @@ index 947a7cb..f15e1dd 100644
 +  always_ff @(posedge clk) begin
 +    if (rst || clear) begin
 +      source_pending <= 1'b0;
-+      source_above_high <= '{default: 1'b0};
-+      source_equal_high <= '{default: 1'b0};
-+      source_above_low <= '{default: 1'b0};
++      above_first_high <= 1'b0;
++      equal_first_high <= 1'b0;
++      above_first_low <= 1'b0;
++      above_second_high <= 1'b0;
++      equal_second_high <= 1'b0;
++      above_second_low <= 1'b0;
 +    end else begin
 +      source_pending <= commit_valid;
-+      for (int source = 0; source < 2; source++) begin
-+        source_above_high[source] <= commit_peak[31:16] > source_peak[source][31:16];
-+        source_equal_high[source] <= commit_peak[31:16] == source_peak[source][31:16];
-+        source_above_low[source] <= commit_peak[15:0] > source_peak[source][15:0];
-+      end
++      above_first_high <= commit_peak[31:16] > first_peak[31:16];
++      equal_first_high <= commit_peak[31:16] == first_peak[31:16];
++      above_first_low <= commit_peak[15:0] > first_peak[15:0];
++      above_second_high <= commit_peak[31:16] > second_peak[31:16];
++      equal_second_high <= commit_peak[31:16] == second_peak[31:16];
++      above_second_low <= commit_peak[15:0] > second_peak[15:0];
 +    end
 +  end
 +
-+  always_comb begin
-+    for (int source = 0; source < 2; source++) begin
-+      source_above[source] = source_above_high[source] || (source_equal_high[source] && source_above_low[source]);
-+    end
-+  end
++  assign above_first = above_first_high || (equal_first_high && above_first_low);
++  assign above_second = above_second_high || (equal_second_high && above_second_low);
 +
 +  always_ff @(posedge clk) begin
 +    if (rst || clear) begin
-+      source_peak <= '{default: '0};
-+      source_bin <= '{default: '0};
++      first_peak <= '0;
++      first_bin <= '0;
++      second_peak <= '0;
++      second_bin <= '0;
 +    end else if (source_pending) begin
-+      if (source_above[0]) begin
-+        source_peak[0] <= commit_peak;
-+        source_bin[0] <= commit_bin;
-+        source_peak[1] <= source_peak[0];
-+        source_bin[1] <= source_bin[0];
-+      end else if (source_above[1]) begin
-+        source_peak[1] <= commit_peak;
-+        source_bin[1] <= commit_bin;
++      if (above_first) begin
++        first_peak <= commit_peak;
++        first_bin <= commit_bin;
++        second_peak <= first_peak;
++        second_bin <= first_bin;
++      end else if (above_second) begin
++        second_peak <= commit_peak;
++        second_bin <= commit_bin;
 +      end
 +    end
 +  end
@@ -167,7 +271,7 @@ index 947a7cb..f15e1dd 100644
    // NOISE
    logic [41:0] noise_sum;
    logic [10:0] noise_count;
-@@ -257,16 +324,22 @@ module prach_search
+@@ -257,16 +326,22 @@ module prach_search
    logic [31:0] read_peak;
    logic [9:0]  read_delay;
    logic [2:0]  read_kind;
@@ -190,7 +294,7 @@ index 947a7cb..f15e1dd 100644
    logic        update_better;
  
    logic        write_valid;
-@@ -275,8 +348,10 @@ module prach_search
+@@ -275,8 +350,10 @@ module prach_search
    logic [31:0] write_peak;
    logic [9:0]  write_delay;
    logic [2:0]  write_kind;
@@ -201,7 +305,7 @@ index 947a7cb..f15e1dd 100644
    assign update_better = (update_peak > update_best) || (update_peak == update_best && update_kind < update_best_kind);
  
    prach_det_preamble_store u_store (
-@@ -290,11 +365,14 @@ module prach_search
+@@ -290,11 +367,14 @@ module prach_search
      .write_peak   (write_peak),
      .write_delay  (write_delay),
      .write_kind   (write_kind),
@@ -217,7 +321,7 @@ index 947a7cb..f15e1dd 100644
    );
  
    // READ FOR UPDATE
-@@ -305,20 +383,24 @@ module prach_search
+@@ -305,20 +385,24 @@ module prach_search
        update_kind <= '0;
        update_peak <= '0;
        update_offset <= '0;
@@ -242,7 +346,7 @@ index 947a7cb..f15e1dd 100644
      end
    end
  
-@@ -331,6 +413,7 @@ module prach_search
+@@ -331,6 +415,7 @@ module prach_search
        write_peak <= '0;
        write_delay <= '0;
        write_kind <= '0;
@@ -250,7 +354,7 @@ index 947a7cb..f15e1dd 100644
      end else begin
        write_valid <= update_valid;
        write_v <= update_v;
-@@ -338,6 +421,7 @@ module prach_search
+@@ -338,6 +423,7 @@ module prach_search
        write_peak <= update_better ? update_peak : update_best;
        write_delay <= update_better ? update_offset : update_best_delay;
        write_kind <= update_better ? update_kind : update_best_kind;
@@ -258,7 +362,7 @@ index 947a7cb..f15e1dd 100644
      end
    end
  
-@@ -391,6 +475,7 @@ module prach_search
+@@ -391,6 +477,7 @@ module prach_search
    logic [34:0] fetch_energy;
    logic [9:0]  fetch_delay;
    logic [2:0]  fetch_kind;
@@ -266,7 +370,7 @@ index 947a7cb..f15e1dd 100644
  
    logic        partial_valid;
    logic [4:0]  partial_v;
-@@ -413,6 +498,7 @@ module prach_search
+@@ -413,6 +500,7 @@ module prach_search
        fetch_energy <= '0;
        fetch_delay <= '0;
        fetch_kind <= '0;
@@ -274,7 +378,7 @@ index 947a7cb..f15e1dd 100644
        partial_valid <= 1'b0;
        partial_v <= '0;
        partial_energy <= '0;
-@@ -431,6 +517,7 @@ module prach_search
+@@ -431,6 +519,7 @@ module prach_search
        fetch_energy <= read_energy;
        fetch_delay <= read_delay;
        fetch_kind <= read_kind;
@@ -282,7 +386,7 @@ index 947a7cb..f15e1dd 100644
  
        partial_valid <= fetch_valid;
        partial_v <= fetch_v;
-@@ -450,6 +537,134 @@ module prach_search
+@@ -450,6 +539,88 @@ module prach_search
      end
    end
  
@@ -310,33 +414,19 @@ index 947a7cb..f15e1dd 100644
 +  // LEAKAGE MASK
 +  // The strict test (P - A) << k < M holds exactly when P < A + (M >> k) + 1 for a nonzero remainder
 +  // M mod 2^k, and P < A + (M >> k) otherwise. The limit on the right needs only the peak bin, which is read
-+  // five cycles ahead of the readout, so offset, shift, quotient and the two halves of the sum take a stage
-+  // each and the peak meets the limit in two compares. The sources and the store are final from finish step 7.
++  // six cycles ahead of the readout, so offset, shift, quotient, the low half of the sum in two bytes and the
++  // high half take a stage each, and the peak meets the limit in two compares. The sources and the store are
++  // final from finish step 7.
 +  logic [9:0]  mask_bin;
-+
-+  logic [9:0]  source_offset [2];    // peak bin less source bin, mod 1024
-+  logic [4:0]  leak_shift [2];
-+  logic [31:0] leak_quotient [2];
-+  logic        leak_inexact [2];     // nonzero remainder of the source peak below the shift
-+  logic [16:0] leak_low_sum [2];
-+  logic [15:0] leak_high_quotient [2];
-+  logic [18:0] leak_high_sum [2];
-+  logic [31:0] leak_limit [2];
-+  logic        leak_limit_over [2];  // limit at or above 2^32
-+
-+  logic        stronger_high [2];
-+  logic        stronger_equal [2];
-+  logic        stronger_low [2];
-+  logic        within_high [2];
-+  logic        within_equal [2];
-+  logic        within_low [2];
++  logic        first_covers;
++  logic        second_covers;
 +  logic        masked;
 +
 +  always_ff @(posedge clk) begin
 +    if (rst || clear) begin
 +      mask_active <= 1'b0;
 +      mask_v <= '0;
-+    end else if (finish_step == 5'd12) begin
++    end else if (finish_step == 5'd11) begin
 +      mask_active <= 1'b1;
 +      mask_v <= '0;
 +    end else if (mask_active && mask_v != 5'(MAX_SHIFTS - 1)) begin
@@ -344,80 +434,48 @@ index 947a7cb..f15e1dd 100644
 +    end
 +  end
 +
-+  always_comb begin
-+    for (int source = 0; source < 2; source++) begin
-+      leak_high_sum[source] = 19'(noise_allowance[33:16]) + 19'(leak_high_quotient[source]) + 19'(leak_low_sum[source][16]);
-+    end
-+  end
-+
-+  // Bin, offset, shift, quotient and limit
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      mask_bin <= '0;
-+      source_offset <= '{default: '0};
-+      leak_shift <= '{default: '0};
-+      leak_quotient <= '{default: '0};
-+      leak_inexact <= '{default: 1'b0};
-+      leak_low_sum <= '{default: '0};
-+      leak_high_quotient <= '{default: '0};
-+      leak_limit <= '{default: '0};
-+      leak_limit_over <= '{default: 1'b0};
 +    end else begin
 +      mask_bin <= read_bin;
-+      for (int source = 0; source < 2; source++) begin
-+        source_offset[source] <= mask_bin - source_bin[source];
-+
-+        // The circular distance is at least MASK_FROM when the offset lies from MASK_FROM to 1024 - MASK_FROM.
-+        leak_shift[source] <= '0;
-+        for (int step = 0; step < MASK_STEPS; step++) begin
-+          if (source_offset[source] >= MASK_FROM[step] && source_offset[source] <= 10'(11'd1024 - 11'(MASK_FROM[step]))) begin
-+            leak_shift[source] <= MASK_SHIFT[step];
-+          end
-+        end
-+
-+        leak_quotient[source] <= source_peak[source] >> leak_shift[source];
-+        leak_inexact[source] <= (source_peak[source] & ~(32'hFFFF_FFFF << leak_shift[source])) != 32'd0;
-+
-+        leak_low_sum[source] <= 17'(noise_allowance[15:0]) + 17'(leak_quotient[source][15:0]) + 17'(leak_inexact[source]);
-+        leak_high_quotient[source] <= leak_quotient[source][31:16];
-+
-+        leak_limit[source] <= {leak_high_sum[source][15:0], leak_low_sum[source][15:0]};
-+        leak_limit_over[source] <= leak_high_sum[source][18:16] != 3'd0;
-+      end
 +    end
 +  end
 +
-+  // Peak against sources and limits, in halves
++  prach_leak_limit u_first_limit (
++    .clk             (clk),
++    .rst             (rst),
++    .mask_bin        (mask_bin),
++    .source_bin      (first_bin),
++    .source_peak     (first_peak),
++    .noise_allowance (noise_allowance),
++    .fetch_peak      (fetch_peak),
++    .covers          (first_covers)
++  );
++
++  prach_leak_limit u_second_limit (
++    .clk             (clk),
++    .rst             (rst),
++    .mask_bin        (mask_bin),
++    .source_bin      (second_bin),
++    .source_peak     (second_peak),
++    .noise_allowance (noise_allowance),
++    .fetch_peak      (fetch_peak),
++    .covers          (second_covers)
++  );
++
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
-+      stronger_high <= '{default: 1'b0};
-+      stronger_equal <= '{default: 1'b0};
-+      stronger_low <= '{default: 1'b0};
-+      within_high <= '{default: 1'b0};
-+      within_equal <= '{default: 1'b0};
-+      within_low <= '{default: 1'b0};
 +      masked <= 1'b0;
 +    end else begin
-+      for (int source = 0; source < 2; source++) begin
-+        stronger_high[source] <= source_peak[source][31:16] > fetch_peak[31:16];
-+        stronger_equal[source] <= source_peak[source][31:16] == fetch_peak[31:16];
-+        stronger_low[source] <= source_peak[source][15:0] > fetch_peak[15:0];
-+        within_high[source] <= leak_limit_over[source] || fetch_peak[31:16] < leak_limit[source][31:16];
-+        within_equal[source] <= !leak_limit_over[source] && fetch_peak[31:16] == leak_limit[source][31:16];
-+        within_low[source] <= fetch_peak[15:0] < leak_limit[source][15:0];
-+      end
-+
-+      masked <= ((stronger_high[0] || (stronger_equal[0] && stronger_low[0]))
-+                 && (within_high[0] || (within_equal[0] && within_low[0])))
-+             || ((stronger_high[1] || (stronger_equal[1] && stronger_low[1]))
-+                 && (within_high[1] || (within_equal[1] && within_low[1])));
++      masked <= first_covers || second_covers;
 +    end
 +  end
 +
    // COMPARE AND REPORT
    logic [5:0] report_index;
  
-@@ -460,7 +675,7 @@ module prach_search
+@@ -460,7 +631,7 @@ module prach_search
        report_push <= 1'b0;
        report_data <= '0;
      end else begin

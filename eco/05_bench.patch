@@ -1,8 +1,16 @@
 diff --git a/design.json b/design.json
-index 21e7b10..5cbfcf7 100644
+index 21e7b10..01041a8 100644
 --- a/design.json
 +++ b/design.json
-@@ -86,7 +86,7 @@
+@@ -12,6 +12,7 @@
+     "rtl/prach_fft_scale.sv",
+     "rtl/prach_fft_twiddle.sv",
+     "rtl/prach_fft_twiddle_mult.sv",
++    "rtl/prach_leak_limit.sv",
+     "rtl/prach_report_queue.sv",
+     "rtl/prach_reset_sync.sv",
+     "rtl/prach_ring_rx.sv",
+@@ -86,7 +87,7 @@
        "+test=reports +cases=workload",
        "+test=occasions +cases=overrun,no_job,workload",
        "+test=resets +cases=type_a",
