@@ -213,7 +213,8 @@ if {[llength $unplaced]} {
 # Once placed, each new register takes the scan enable net of the nearest start register on its clock
 # (the same port or clock gate) and a clock leaf beside the nearest leaf of that clock, so the tree
 # gains branches but no level. It is stitched
-# into the chain just ahead of the nearest start flop of its own module, whose chain grows by one.
+# into the chain just ahead of the nearest start flop of its own module, or of the module that holds
+# a new module, and that chain grows by one.
 set start_flops [dict create]
 foreach inst [$block getInsts] {
   set name [plain_name [$inst getName]]
@@ -225,9 +226,13 @@ proc nearest_flop {inst} {
   set box [$inst getBBox]
   set best {}
   set best_distance 1e30
+  # A new module's registers join the chains of the module that holds it.
   set module [join [lrange [split [plain_name [$inst getName]] .] 0 end-1] .]
-  if {![dict exists $::start_flops $module]} {
-    return {}
+  while {![dict exists $::start_flops $module]} {
+    if {$module eq ""} {
+      return {}
+    }
+    set module [join [lrange [split $module .] 0 end-1] .]
   }
   foreach other [dict get $::start_flops $module] {
     set other_box [$other getBBox]
@@ -299,67 +304,120 @@ proc nearest_leaf {inst group} {
   return $best
 }
 
-# New leaves: the new registers nearest to one leaf, within one square of 16 um and up to 12 at a time,
-# get a copy of that leaf's driver, a buffer or a clock gate, with the same inputs, so that they are
-# clocked at the depth and about the delay of the leaf beside them without loading it.
+# New leaves: the new registers nearest to one leaf of the top's tree, within one square of 16 um and up
+# to 12 at a time, get a leaf of their own, placed among them. The new leaves are driven from the level
+# above that leaf by taps, each a buffer on the same grandparent net placed beside the leaf's parent, so
+# they sit at the depth of the leaves beside them and the start tree carries no wire out to the change.
+# The grandparent gains one small input pin a tap, and a tap drives at most eight new leaves.
+# Registers behind a clock gate of the start get a copy of their gate as their leaf, with the gate's own
+# enables, because no leaf behind their gate lies near them.
 set clock_cluster_um 16.0
-set clock_copy_sinks 12             ;# half a leaf of the top's tree, so that a copy is no slower than its leaf
+set clock_copy_sinks 12
+set clock_tap_leaves 8
+set clock_tap_master BUFx4_ASAP7_75t_R
+set clock_leaf_master BUFx8_ASAP7_75t_R
+set clock_gate_master ICGx2_ASAP7_75t_R
 set clock_parents [dict create]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "clock net [$net getName] has no driver"
+}
+
+proc single_input {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs $iterm
+    }
+  }
+  if {[llength $inputs] != 1 || ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+    error "clock cell [$inst getName] ([[$inst getMaster] getName]) is not a buffer or an inverter"
+  }
+  return [lindex $inputs 0]
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
 proc clock_new_registers {} {
   set by_leaf [dict create]
   set cell [ord::microns_to_dbu $::clock_cluster_um]
   foreach register [dict get $::eco new_registers] {
     set inst [find_inst [dict get $register name]]
-    set leaf [nearest_leaf $inst [dict get $register clock_group]]
+    set group [dict get $register clock_group]
+    set leaf [nearest_leaf $inst clk]
     set box [$inst getBBox]
-    set key [list [$leaf getName] [expr {[$box xMin] / $cell}] [expr {[$box yMin] / $cell}]]
+    set key [list $group [$leaf getName] [expr {[$box xMin] / $cell}] [expr {[$box yMin] / $cell}]]
     set part 0
     while {[dict exists $by_leaf [concat $key $part]] && [llength [dict get $by_leaf [concat $key $part]]] >= $::clock_copy_sinks} {
       incr part
     }
     dict lappend by_leaf [concat $key $part] $inst
   }
-  set copies {}
+
+  set taps [dict create]
+  set count 0
   dict for {key flops} $by_leaf {
-    set leaf [$::block findNet [lindex $key 0]]
-    set driver {}
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
+    lassign $key group leaf_name
+    set leaf_buffer [[net_driver [$::block findNet $leaf_name]] getInst]
+    set parent [[single_input $leaf_buffer] getNet]
+    set parent_buffer [[net_driver $parent] getInst]
+    set grandparent [[single_input $parent_buffer] getNet]
+    dict set ::clock_parents [[[net_driver $grandparent] getInst] getName] 1
+
+    # One tap for every few new leaves under one parent
+    set tap_key [$parent_buffer getName]
+    if {![dict exists $taps $tap_key] || [lindex [dict get $taps $tap_key] 1] >= $::clock_tap_leaves} {
+      set name eco1_clkbuf_tap_[dict size $taps]_$count
+      set tap [odb::dbInst_create $::block [$::db findMaster $::clock_tap_master] $name]
+      [$tap findITerm [[[single_input $parent_buffer] getMTerm] getName]] connect $grandparent
+      set tap_net [odb::dbNet_create $::block ${name}_net]
+      $tap_net setSigType CLOCK
+      [output_of $tap] connect $tap_net
+      set box [$parent_buffer getBBox]
+      $tap setLocation [$box xMin] [$box yMin]
+      $tap setPlacementStatus PLACED
+      lappend ::new_cells $tap
+      touch $grandparent
+      touch $tap_net
+      dict set taps $tap_key [list $tap_net 0]
     }
-    set master [$driver getMaster]
-    if {![regexp {^(BUF|ICG)} [$master getName]]} {
-      error "clock leaf [lindex $key 0] is driven by [$master getName], which has no copy here"
-    }
-    set name eco1_clkbuf_[llength $copies]
-    set copy [odb::dbInst_create $::block $master $name]
+    lassign [dict get $taps $tap_key] tap_net used
+    dict set taps $tap_key [list $tap_net [expr {$used + 1}]]
+
+    set name eco1_clkbuf_$count
     set net [odb::dbNet_create $::block ${name}_net]
     $net setSigType CLOCK
-    foreach iterm [$driver getITerms] {
-      set input_net [$iterm getNet]
-      if {$input_net eq "NULL" || [$input_net getSigType] in {POWER GROUND}} continue
-      set pin [[$iterm getMTerm] getName]
-      if {[$iterm isOutputSignal]} {
-        [find_iterm $copy $pin] connect $net
-        continue
+    if {$group eq "clk"} {
+      set copy [odb::dbInst_create $::block [$::db findMaster $::clock_leaf_master] $name]
+      [find_iterm $copy A] connect $tap_net
+      [find_iterm $copy Y] connect $net
+    } else {
+      set gate [[net_driver [$::block findNet $group]] getInst]
+      set copy [odb::dbInst_create $::block [$::db findMaster $::clock_gate_master] $name]
+      [find_iterm $copy CLK] connect $tap_net
+      foreach pin {ENA SE} {
+        set enable [[find_iterm $gate $pin] getNet]
+        [find_iterm $copy $pin] connect $enable
+        touch $enable
       }
-      [find_iterm $copy $pin] connect $input_net
-      touch $input_net
-      if {[$input_net getSigType] eq "CLOCK"} {
-        foreach other [$input_net getITerms] {
-          if {[$other isOutputSignal]} {
-            dict set ::clock_parents [[$other getInst] getName] 1
-          }
-        }
-      }
-    }
-    foreach flop $flops {
-      [find_iterm $flop CLK] connect $net
+      [find_iterm $copy GCLK] connect $net
     }
     set x 0
     set y 0
     foreach flop $flops {
+      [find_iterm $flop CLK] connect $net
       set box [$flop getBBox]
       incr x [$box xMin]
       incr y [$box yMin]
@@ -368,9 +426,9 @@ proc clock_new_registers {} {
     $copy setPlacementStatus PLACED
     lappend ::new_cells $copy
     touch $net
-    lappend copies $copy
+    incr count
   }
-  return [llength $copies]
+  return "$count leaves on [dict size $taps] taps"
 }
 
 proc stitch_new_registers {} {
@@ -578,7 +636,7 @@ dict for {name net} $touched {
 set handle [open $build/eco_place.changes.rpt w]
 puts $handle "changed endpoints $moved_endpoints"
 puts $handle "new gates [llength [dict get $eco gates]]"
-puts $handle "new registers [llength [dict get $eco new_registers]], stitched $stitched, on $leaf_copies new clock leaves"
+puts $handle "new registers [llength [dict get $eco new_registers]], stitched $stitched, on $leaf_copies"
 puts $handle "removed cells [llength $removed]"
 puts $handle "repair cells [expr {[llength [$block getInsts]] - $before}]"
 puts $handle "added cells [llength $added], resized cells [llength $resized]"
@@ -592,5 +650,11 @@ foreach {kind names} [list added $added removed $removed resized $resized clock_
 
 estimate_parasitics -global_routing
 report_clock_tree eco_place
+set handle [open $build/eco_place.changes.rpt a]
+foreach corner $corners {
+  set times [lmap register [dict get $eco new_registers] {clock_arrival [get_pins [dict get $register name]/CLK] $corner clk}]
+  puts $handle [format "%s clock at the new registers %.1f to %.1f ps" $corner [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+close $handle
 report_corner_stage eco_place
 save_stage eco_place
