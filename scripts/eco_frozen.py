@@ -27,7 +27,7 @@ def main():
     eco = json.loads((build / "eco_list.json").read_text())
     added = names(build / "eco_place.added.txt")
     removed = names(build / "eco_place.removed.txt")
-    resized = names(build / "eco_place.resized.txt")
+    resized = names(build / "eco_place.resized.txt") + names(build / "eco_fix.resized.txt")
 
     registers = sorted(register["name"] for register in eco["new_registers"])
     missing = sorted(set(registers) - set(added))
@@ -43,15 +43,16 @@ start = "{args.start}"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "functional ECO of the search on the routed top of release 1.0: the leakage mask of release 1.1"
 except = [
-  # copies of clock leaves that clock the change's registers ({len(copies)})
+  # new clock leaves of the change's registers and the taps that drive them ({len(copies)})
   "eco1_clkbuf_*",
   # registers of the change, new sinks of the clock tree ({len(registers)})
 {toml_list(registers)}  # start gates that the change left without loads ({len(removed)})
-{toml_list(removed)}  # start cells resized by repair of the change ({len(resized)})
+{toml_list(removed)}  # start cells resized by repair of the change, or given the LVT cell of their size in the
+  # column's clock trunk ({len(resized)})
 {toml_list(resized)}]
 '''
     Path(args.out).write_text(text)
-    print(f"eco_frozen: {len(copies)} clock leaf copies and {len(registers)} registers added, {len(removed)} removed "
+    print(f"eco_frozen: {len(copies)} new clock leaves and taps and {len(registers)} registers added, {len(removed)} removed "
           f"and {len(resized)} resized start cells; the {len(added) - len(copies) - len(registers)} new gates and "
           f"repair cells change no start cell and are not listed")
 

@@ -85,7 +85,7 @@ $(ECO_BUILD)/detail_route.odb: $(ECO_BUILD)/stamps/eco_fix
 
 # The [frozen] table of the ECO's sign-off lists every cell that the change added, removed or resized.
 # Sign-off compares the committed copy with this one; make eco-frozen renews the committed copy.
-$(ECO_BUILD)/frozen.toml: $(ECO_BUILD)/eco_place.odb scripts/eco_frozen.py
+$(ECO_BUILD)/frozen.toml: $(ECO_BUILD)/detail_route.odb scripts/eco_frozen.py
 	$(PYTHON) scripts/eco_frozen.py --build $(ECO_BUILD) --start $(ECO_START).def --out $@
 
 .PHONY: eco-frozen

@@ -6,6 +6,106 @@ foreach corner $corners {
   read_spef -corner $corner $build/eco_route.spef
 }
 set block [ord::get_db_block]
+set db [ord::get_db]
+
+# CLOCK OF THE TOP'S COLUMN
+# The change's cells and wires crowd the column, and coupling to them slows its clock trunk, so the latest
+# top register arrives later than in release 1.0 while the tiles keep their clock. Buffers of the column's
+# trunk, from its root down the path of the latest register, take the LVT cell of the same size and pins
+# until that register arrives no later than release 1.0's latest. A buffer that also clocks a tile keeps
+# its cell, and the swap needs no new wires.
+set start_latest {}
+set handle [open $::env(ECO_START).clock.rpt]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^slow clk +registers +\d+ +latency +[\d.]+ to +([\d.]+) ps} $line -> latest]} {
+    set start_latest $latest
+  }
+}
+close $handle
+if {$start_latest eq {}} {
+  error "no slow clock latency in $::env(ECO_START).clock.rpt"
+}
+
+proc clock_driver {pin_iterm} {
+  set net [$pin_iterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+# Clock cells from a sink up to the root, the root first
+proc clock_ancestors {iterm} {
+  set chain {}
+  set driver [clock_driver $iterm]
+  while {$driver ne {}} {
+    set chain [linsert $chain 0 $driver]
+    set input [clock_input $driver]
+    if {$input eq {}} break
+    set driver [clock_driver $input]
+  }
+  return $chain
+}
+
+set tile_clock_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach cell [clock_ancestors [$inst findITerm clk]] {
+    dict set tile_clock_cells [$cell getName] 1
+  }
+}
+
+proc latest_register {} {
+  set latest_time -1
+  set latest_pin {}
+  foreach pin [all_registers -clock_pins -clock clk] {
+    if {[get_property [$pin instance] is_macro]} continue
+    set time [clock_arrival $pin slow clk]
+    if {$time > $latest_time} {
+      set latest_time $time
+      set latest_pin $pin
+    }
+  }
+  return [list $latest_time [get_full_name $latest_pin]]
+}
+
+set swapped {}
+while {1} {
+  lassign [latest_register] latest_time latest_name
+  puts [format "latest top register %s at %.1f ps, release 1.0's latest %.1f ps" $latest_name $latest_time $start_latest]
+  if {$latest_time <= $start_latest} break
+  lassign [split $latest_name /] inst_name pin_name
+  set inst [$block findInst $inst_name]
+  set candidate {}
+  foreach cell [clock_ancestors [$inst findITerm $pin_name]] {
+    set master [[$cell getMaster] getName]
+    if {[dict exists $tile_clock_cells [$cell getName]] || ![regexp {^(BUF|INV|CKINV)\S*_R$} $master]} continue
+    set candidate $cell
+    break
+  }
+  if {$candidate eq {}} {
+    puts "no trunk buffer of $latest_name is left to swap"
+    break
+  }
+  set faster [$db findMaster [regsub {_R$} [[$candidate getMaster] getName] _L]]
+  puts "[$candidate getName]: [[$candidate getMaster] getName] to [$faster getName]"
+  $candidate swapMaster $faster
+  lappend swapped [$candidate getName]
+}
+set handle [open $build/eco_fix.resized.txt w]
+puts $handle [join [lsort $swapped] \n]
+close $handle
 
 # START CELLS
 # Every cell of release 1.0 keeps its size and place. Repair may buffer any net of a failing path,
