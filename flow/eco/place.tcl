@@ -367,6 +367,7 @@ proc clock_new_registers {} {
   }
 
   set taps [dict create]
+  set tap_count 0
   set count 0
   dict for {key flops} $by_leaf {
     lassign $key group leaf_name
@@ -379,7 +380,8 @@ proc clock_new_registers {} {
     # One tap for every few new leaves under one parent
     set tap_key [$parent_buffer getName]
     if {![dict exists $taps $tap_key] || [lindex [dict get $taps $tap_key] 1] >= $::clock_tap_leaves} {
-      set name eco1_clkbuf_tap_[dict size $taps]_$count
+      set name eco1_clkbuf_tap_$tap_count
+      incr tap_count
       set tap [odb::dbInst_create $::block [$::db findMaster $::clock_tap_master] $name]
       [$tap findITerm [[[single_input $parent_buffer] getMTerm] getName]] connect $grandparent
       set tap_net [odb::dbNet_create $::block ${name}_net]
@@ -428,7 +430,7 @@ proc clock_new_registers {} {
     touch $net
     incr count
   }
-  return "$count leaves on [dict size $taps] taps"
+  return "$count leaves on $tap_count taps"
 }
 
 proc stitch_new_registers {} {
