@@ -1688,6 +1688,19 @@ second list, so the testbench's known misses are kept here.
        Strict xfail ``test_adjacent_preamble_strong_signal_single_report``.
        Release 1.1's leakage mask removes it, and the test is an ordinary one
        in the patched copy.
+   * - release 1.1 draw: mutants 13 and 101
+     - Patched copy, drawn in the search, its store and ``prach_leak_limit``:
+       26 of 30 (mutant 21 by a hung bench) and 17 of 20 caught with the
+       bench of runs eco1-07 and eco1-08. Mutants 1,
+       15, 16, 90 and 102 are now caught by ``low_peaks``,
+       ``mask_distance_three`` and ``mask_own_image``, each of which failed
+       the bench with its mutant applied by hand. Mutant 13 widens the first
+       shift step of ``u_second_limit`` to offset 1023 only, a peak one bin
+       below the second source. That peak is the last bin of its window and
+       the source the first bin of the next, and a last bin is never taken
+       below a larger successor, so the source is never the stronger. Mutant
+       101 holds ``cur_zone`` at 1 around the commit, and the window generator
+       raises ``bin_last`` only together with ``bin_zone``.
    * - leakage mask, exact ties
      - Patched copy: a source replaced on equal peaks (``>=``) and
        ``M >> k`` in place of ``(M - 1) >> k`` change a decision only where

@@ -9,8 +9,7 @@ top-04) or on a timing model written from the placed tile (top-05), so their por
 From tile-06 and top-06 on, the stages hold both corners, the hold column gives the fast corner (FF),
 where hold is tightest, and the routed slack is on extracted wires. Top-06 and top-07 give the flow's
 own routed slack, top-08 sign-off's. The eco1 rows are the ECO of release 1.1 on the routed top of
-release 1.0, with the flow's own extraction in eco1-01 to eco1-04 and sign-off's in eco1-05 and
-eco1-06.
+release 1.0, with the flow's own extraction in eco1-01 to eco1-04 and sign-off's from eco1-05 on.
 
 =======  ==========  =====================================  ======  ======  ======  ==========  ==========  ======================================  =========================
 run      level       stage reached                          WNS ps  TNS ps  hold    overflow    DRC         area                                    record
@@ -48,6 +47,8 @@ eco1-03  prach_top   ECO, power-of-two noise allowance      -156    -9002   +8.4
 eco1-04  prach_top   ECO, pipelined mask, sign-off FAIL     -58.3   -306    -8.1    0           0           237 start cells moved, 805 resized      `eco1_layout.rst`_
 eco1-05  prach_top   start cells locked, sign-off FAIL      -38.4   -209    -0.2    0           0           DRC, LVS pass; 265.6 mW, IR 1.17%       `eco1_layout.rst`_
 eco1-06  prach_top   fix stage, sign-off FAIL on setup      -20.3   -112    +0.0    0           0           4,969 cells added, 0 moved              `eco1_layout.rst`_
+eco1-07  prach_top   unit per source, tapped clock leaves   +14.2   0       +6.5    0           0           5,037 cells added, 0 moved              `eco1_layout.rst`_
+eco1-08  prach_top   LVT column trunk, SIGNOFF PASS         +16.4   0       +6.5    0           0           flat skew 91.9 ps, 265.8 mW             `eco1_layout.rst`_
 =======  ==========  =====================================  ======  ======  ======  ==========  ==========  ======================================  =========================
 
 .. _tile_01_outline.rst: tile_01_outline.rst

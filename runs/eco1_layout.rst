@@ -16,15 +16,18 @@ from the same commit by ``make top-gds``), with every start cell locked:
 3. ``flow/eco/place.tcl`` adds the cones, moves the changed data pins, sweeps
    the gates left without loads, spreads the new cells by global placement
    around the locked start cells, stitches each new register into the chain of
-   the nearest start flop of its module, clocks it from a copy of the nearest
-   clock leaf's buffer (at most 12 registers within 16 um a copy), repairs the
-   change's nets alone and reroutes them globally;
+   the nearest start flop of its module, clocks it from a leaf of its own (at
+   most 12 registers within 16 um a leaf) driven by a tap on the level above
+   the nearest start leaf, repairs the change's nets alone and reroutes them
+   globally;
 4. ``flow/eco/route.tcl`` routes the touched nets in detail, fills and
    extracts;
-5. ``flow/eco/fix.tcl`` repairs the last misses on that extraction, with every
-   start cell kept in size and place, routes again and writes the routed top
-   as ``build/eco1/detail_route``. The merged GDS takes the tile GDS of
-   release 1.0.
+5. ``flow/eco/fix.tcl`` gives the column's clock trunk LVT cells of the same
+   size until the latest top register arrives no later than in release 1.0,
+   repairs the last misses on that extraction, with every other start cell
+   kept in size and place, routes again and writes the routed top as
+   ``build/eco1/detail_route``. The merged GDS takes the tile GDS of release
+   1.0.
 
 Equivalence of the result with the patched copy's synthesis is left to
 sign-off's ``equiv`` check. It passed on the first layout that sign-off read.
@@ -46,6 +49,9 @@ eco1-04, pipelined mask, clock leaf copies     628          2,173      2,004    
                                                                                    237 moved
 eco1-05, start cells locked through repair     628          2,173      2,028       none           -55.0     +0.7     689 to 867
 eco1-06, with the fix stage                    628          2,173      2,028       none           -42.6     +1.3     689 to 867
+eco1-07, a unit per source, taps for leaves    694          2,199      1,970       none           +13.8     +9.8     682 to 762
+trial, eco1-07 with start clock nets held      694          2,199      1,970       none           +1.3      +5.8     702 to 793
+eco1-08, eco1-07 with an LVT column trunk      694          2,199      1,970       2 resized      +15.2     +9.8     665 to 745
 =============================================  ===========  =========  ==========  =============  ========  =======  ================
 
 What each step found:
@@ -75,6 +81,38 @@ What each step found:
   disagreed (1,543 nets without parasitics, power not run, 314 registers
   without a partner in the ``rtl`` check). They now take the database's
   escaped names.
+- The ``rtl`` check's reader names a two-entry register array with one
+  flattened index, so it paired none of the mask's 314 array registers. From
+  eco1-07 on, each source has its own ``prach_leak_limit`` unit
+  (``u_first_limit``, ``u_second_limit``) and the source registers have
+  names of their own, and the check pairs them all. The same change splits
+  the limit's low half into two byte stages and reads the peak bin six cycles
+  ahead of the readout, where it was five, for the path that missed setup by
+  20.3 ps. A bench run with the mask started one cycle late fails (workload
+  and the adjacent run), so the bench holds the new alignment.
+- The leaf copies of eco1-04 to eco1-06 loaded their parents. The 38 copies
+  for the preamble store's new registers hung on store leaves near y = 30 um,
+  while global placement put those registers at y = 234 to 265 um, and the
+  store's leaves slowed from 703-732 to 742-789 ps. Each new leaf is now a
+  BUFx8 placed among its registers, or for the store a copy of the entry's
+  clock gate, and it is driven by a BUFx4 tap on the net above the nearest
+  start leaf, placed beside that leaf's parent, at most eight leaves a tap
+  (149 leaves on 25 taps). The new registers then arrive at 683.6 to 751.0 ps.
+- Every start register of the column still arrived 14 to 35 ps later than in
+  release 1.0, while the tiles moved by 1.2 ps. The trunk nets above the taps
+  gained about 4 fF (``clknet_7_0_0_clk`` 11.4 to 15.1 fF,
+  ``clknet_9_0__f_clk`` 12.5 to 16.6 fF), as the router rerouted 190
+  untouched clock nets and the change's wires run beside the rest. A trial
+  that held every untouched clock net as fixed shapes during detailed
+  routing, leaving free the 100 to 278 whose M1 and M2 metal lies over new
+  cells, came out later still (702 to 793 ps), since the change's wires then
+  pack closer to the held ones, and it was dropped.
+- In eco1-08 the fix stage gives the trunk LVT cells of the same size, from
+  the column's root down the latest register's path and never a cell that also
+  clocks a tile, until that register arrives no later than release 1.0's
+  747.6 ps. ``clkbuf_6_0_0_clk`` (INVx8) and ``clkbuf_7_0_0_clk`` (BUFx6f)
+  took it from 762.1 to 757.6 and then 745.0 ps. The swap needs no new wires,
+  and the frozen table lists both as resized.
 
 Sign-off runs
 -------------
@@ -120,17 +158,66 @@ to eco1-06, the tile's whole run (tile-14, this session's rebuild of release
   219.2 ps at SS and 151.9 ps at FF (655.9 to 875.2 ps at SS), against 95.3 ps
   and 46.9 ps in release 1.0. The tiles alone keep 46.9 ps.
 
+- eco1-07 (31 min), on the RTL with a unit per source and the tapped leaves:
+  every check passed but two pending rows under which nothing failed any more
+  (slack and rtl) and the record of the changed figures. Setup +14.2 ps at
+  SS, hold +6.5 ps at FF, power 265.8 mW, DRC 3 of 3 items.
+- eco1-08 (``signoff run signoff/prach_top_eco1.toml --record``, 44 min), the
+  layout of eco1-07 with the LVT column trunk and the committed frozen table
+  and goals: SIGNOFF PASS. Report lines::
+
+    PASS  frozen       6 of 6 items passed, 104 s
+            note: placement: frozen.except allows 7 changes
+            note: clock_tree: frozen.except allows 868 changes
+    PASS  slack        42 of 42 items passed, 151 s
+    PASS  equiv        6 of 6 items passed, 152 s
+    PASS  rtl          7 of 7 items passed, 1026 s
+    PASS  mutants      16 of 16 items passed, 1700 s
+    PASS  drc          3 of 3 items passed, 2490 s
+    SIGNOFF PASS prach_top_eco1: 31 passed; not applicable: antenna, faults, record
+
+  Figures: cells added 5,037, removed 7, resized 2 (the trunk's LVT swaps),
+  moved 0, nets rerouted 7,168, 34,092 placed cells, setup +16.4 ps at SS,
+  hold +6.5 ps at FF, power 265.8 mW, static drop 1.16%, coverage 99.0% of
+  lines and 98.2% of branches, mutants 26 of 30 and 17 of 20. The goals
+  cells_added (at most 5,786, twice the 2,893 cells of the patched copy's
+  eco_list) and cells_moved (at most 2) pass. The mutants that survived are
+  listed in ``doc/plan.rst`` (Known misses). Five of them now fail the bench
+  with three new cases, and two change no output.
+- Flat timing of both levels on eco1-08 (``make flat-timing`` with the ECO's
+  and tile-14's runs): FLAT TIMING PASS, and the project's other checks on the
+  ECO layout passed with their refusals (top targets, the top scan shift
+  through nine chains, the four-state simulation)::
+
+    both_levels  func   SS:   91.9 ps (655.6 to 747.6 ps, 37939 registers) met
+    both_levels  func   FF:   51.4 ps (361.3 to 412.7 ps, 37939 registers) met
+    fed by the top           setup   108.2 ps (scan, func SS)   hold    21.1 ps (scan, func FF)
+    inside the top           setup    26.4 ps (all, func SS)   hold     6.5 ps (all, func FF)
+
+=================================  ==============  ==============  ==============
+figure                             release 1.0     eco1-06         eco1-08
+=================================  ==============  ==============  ==============
+setup at SS, sign-off              +29.9 ps        -20.3 ps        +16.4 ps
+hold at FF, sign-off               +11.5 ps        +0.0 ps         +6.5 ps
+skew across both levels, SS        95.3 ps         219.2 ps        91.9 ps
+skew across both levels, FF        46.9 ps         151.9 ps        51.4 ps
+latest top register, SS (flat)     747.6 ps        875.2 ps        747.6 ps
+power                              264.3 mW        265.6 mW        265.8 mW
+static drop, worst rail            0.98%           1.17%           1.16%
+placed cells of the top            29,062          34,009          34,092
+=================================  ==============  ==============  ==============
+
+.. image:: eco1_08_routed_west.png
+   :width: 480
+   :alt: west end of the routed top of eco1-08, with the change's cells in the column
+
 Still open
 ----------
 
-- Setup -20.3 ps at SS on 11 ends, from ``leak_quotient`` to ``leak_low_sum``
-  (the low half of the leakage limit), across the spread cells.
-- Hold -4.9 ps at FF in flat timing from ``spec_i[4]`` into the scheduler,
-  a start path that the change's repair and routing touched. Not traced.
-- The rtl check cannot pair the mask's register arrays (``signoff/pending``).
-- No whole ``make signoff RELEASE=1`` of release 1.1, no hand-off package and
-  no integration notes for it, since the layout does not meet its targets.
-- The new registers' clock arrives up to 875 ps at SS in flat timing, against
-  747.6 ps before, so the skew across both levels is 219.2 ps against 100 ps. The change needs either a clock tree built for its registers, whose
-  buffers are as deep as the leaves beside them and load no start buffer, or
-  room near the search, which the locked column does not give.
+- The whole ``make signoff RELEASE=1`` of release 1.1 from a clean checkout,
+  and its hand-off package.
+- Mutants 13 and 101 of the release 1.1 draw change no output and stay
+  survivors (``doc/plan.rst``, Known misses).
+- The change's cells fill the column's whitespace, most in the 4 um strip
+  along the west edge over 190 um of height, so any later change of the top
+  has little room left beside the search.

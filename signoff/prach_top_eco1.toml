@@ -138,24 +138,13 @@ reason = "unchanged by the ECO; drawn by the run of release 1.0"
 module = "prach_window_gen"
 reason = "unchanged by the ECO; drawn by the run of release 1.0"
 
-# NAMES OF THE MASK'S REGISTER ARRAYS
-# Sign-off's RTL reader names these two-entry register arrays with one flattened index
-# (source_peak[0] to [63]), while synthesis keeps both (source_peak[1][20]), so the rtl check pairs
-# none of them and their cones rest on its random runs. The equiv check proves the final netlist
-# equal to the synthesis register by register, these registers included.
-[[retimed]]
-registers = ["u_detector.u_search.source_peak*", "u_detector.u_search.source_bin*", "u_detector.u_search.source_offset*",
-  "u_detector.u_search.leak_quotient*", "u_detector.u_search.leak_high_quotient*", "u_detector.u_search.leak_low_sum*",
-  "u_detector.u_search.leak_limit*", "u_detector.u_search.leak_shift*", "u_detector.u_search.leak_inexact*",
-  "u_detector.u_search.stronger_high*", "u_detector.u_search.stronger_low*"]
-reason = "sign-off's RTL reader flattens the indices of these register arrays, which synthesis keeps"
-
 # TARGETS OF THE ECO
-# Twice the estimate from the synthesis of the patched copy: 3,598 gates and 664 registers that the routed
-# top lacks (eco_list of that synthesis), and the one start register whose data pin moves.
+# Twice the estimate from the synthesis of the patched copy: 2,199 gates and 694 registers that the routed
+# top lacks (eco_list of that synthesis). No start cell may move but for one register, whose data pin the
+# change may need to move with its cone.
 [[goal]]
 figure = "cells_added"
-max = 8524
+max = 5786
 
 [[goal]]
 figure = "cells_moved"
