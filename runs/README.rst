@@ -49,6 +49,8 @@ eco1-05  prach_top   start cells locked, sign-off FAIL      -38.4   -209    -0.2
 eco1-06  prach_top   fix stage, sign-off FAIL on setup      -20.3   -112    +0.0    0           0           4,969 cells added, 0 moved              `eco1_layout.rst`_
 eco1-07  prach_top   unit per source, tapped clock leaves   +14.2   0       +6.5    0           0           5,037 cells added, 0 moved              `eco1_layout.rst`_
 eco1-08  prach_top   LVT column trunk, SIGNOFF PASS         +16.4   0       +6.5    0           0           flat skew 91.9 ps, 265.8 mW             `eco1_layout.rst`_
+tile-15  prach_tile  release run at 7da14a8, SIGNOFF PASS   +27.1   0       +5.5    0           0           26,834 cells, 32.164 mW, as tile-13     `release_1_1.rst`_
+eco1-09  prach_top   release run at 7da14a8, SIGNOFF PASS   +16.4   0       +6.5    0           0           as eco1-08, mutants 29 of 30, 19 of 20  `release_1_1.rst`_
 =======  ==========  =====================================  ======  ======  ======  ==========  ==========  ======================================  =========================
 
 .. _tile_01_outline.rst: tile_01_outline.rst
@@ -67,3 +69,4 @@ eco1-08  prach_top   LVT column trunk, SIGNOFF PASS         +16.4   0       +6.5
 .. _hold_cells.rst: hold_cells.rst
 .. _release_1_0.rst: release_1_0.rst
 .. _eco1_layout.rst: eco1_layout.rst
+.. _release_1_1.rst: release_1_1.rst

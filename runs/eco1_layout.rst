@@ -214,8 +214,9 @@ placed cells of the top            29,062          34,009          34,092
 Still open
 ----------
 
-- The whole ``make signoff RELEASE=1`` of release 1.1 from a clean checkout,
-  and its hand-off package.
+The release run of this layout (tile-15, eco1-09) is recorded in
+``release_1_1.rst``.
+
 - Mutants 13 and 101 of the release 1.1 draw change no output and stay
   survivors (``doc/plan.rst``, Known misses).
 - The change's cells fill the column's whitespace, most in the 4 um strip
