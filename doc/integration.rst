@@ -8,14 +8,23 @@ quinebaug-prach integration
 west end, where all signal pins sit. The chip places it as a macro, brings
 two clocks, two resets and one supply pair to it, and connects four
 interfaces: the spectrum input and the report output on ``clk``, the
-register ring on ``ring_clk``, and scan. This is release 1.0 (commit ``e3c375d``):
-both levels were signed off whole under the release bars in runs tile-13 and
-top-12, from one ``make signoff`` of a clean checkout.
+register ring on ``ring_clk``, and scan.
 
-Since the earlier sign-off runs tile-10 and top-09 the layout flow has
-changed, with the RTL unchanged. The tile's scan chains are threaded again
-by clock leaf after the tree, and hold repair at both levels pads only the
-ends that miss a 16 ps margin.
+This is release 1.1 (commit ``7da14a8``). It adds the search's leakage mask
+(*quinebaug-prach detector specification*, Leakage mask (release 1.1)) as a
+functional ECO on the routed top of release 1.0 (commit ``e3c375d``). The
+tile and its views, and the top's pins, pin order, outline and bump plan, are
+those of release 1.0, so the chip's floorplan and wiring stay as they are.
+The tile and the ECO's top were signed off whole under the release bars in
+runs tile-15 and eco1-09, from one ``make signoff`` of a clean checkout
+(``runs/``, release 1.1 record). What changed for the chip is under Release
+1.1 below; the rest of these notes holds for both releases, with release
+1.1's figures where they moved.
+
+Release 1.0's figures, against its earlier sign-off runs tile-10 and top-09
+(same RTL, with the tile's scan chains threaded again by clock leaf after the
+tree, and hold repair at both levels padding only the ends that miss a 16 ps
+margin):
 
 =======================  ==========  ==========  ==========  ==========
 figure                   tile-10     tile-13     top-09      top-12
@@ -27,6 +36,44 @@ hold slack at FF         +11.6 ps    +5.5 ps     +11.0 ps    +11.5 ps
 =======================  ==========  ==========  ==========  ==========
 
 With eight tiles the block holds 243,734 cells (252,052 before).
+
+Release 1.1
+===========
+
+- Reports. A preamble whose peak lies within the sidelobe leakage of one of
+  the job's two strongest window peaks, from another preamble, is no longer
+  reported. This removes the second report that a strong zero-delay preamble
+  gave in its neighbour's window in release 1.0, from 7 dB above the
+  threshold. The report format, order and queue are unchanged. The mask gives
+  up a few weak detections next to a strong one, which the specification
+  lists with their figures.
+- Layout. Pins, pin order, outline, the bump plan and the tile (GDS and
+  views, sha256 of ``prach_tile.gds`` 41c27bb8...0e19 in both releases) are
+  unchanged, which sign-off's ``frozen`` check holds. The top gains 5,037
+  cells in its west column, loses 7, and two buffers of its clock trunk take
+  the LVT cell of the same size.
+- Timing views. The top's Liberty views, netlist, SPEF and resolved SDC are
+  renewed and must replace release 1.0's. The mean clock insertion moves by
+  a few ps, and the chip clocks its interface registers at the new figure.
+
+======================================  ================  ================  ==========
+figure                                  release 1.0       release 1.1       runs
+======================================  ================  ================  ==========
+top cells, routed                       29,062            34,092            top-12, eco1-09
+setup slack at SS (sign-off)            +29.9 ps          +16.4 ps          top-12, eco1-09
+hold slack at FF (sign-off)             +11.5 ps          +6.5 ps           top-12, eco1-09
+skew across both levels, SS and FF      95.3, 46.9 ps     91.9, 51.4 ps     flat
+mean ``clk`` insertion, SS, TT, FF      668.3, 483.3,     670.7, 486.7,     views
+                                        376.6 ps          380.4 ps
+mean ``ring_clk`` insertion, SS, TT,    120.8, 83.2,      124.8, 85.6,      views
+FF                                      62.0 ps           63.7 ps
+power at TT, in all                     264.3 mW          265.8 mW          top-12, eco1-09
+static drop at the top, VDD and VSS     0.90%, 0.98%      1.16%, 1.11%      top-09, eco1-09
+======================================  ================  ================  ==========
+
+The budgets' reference register on ``clk`` is now
+``u_detector.u_search.u_second_limit.leak_limit[2]``, the register whose
+arrival lies nearest the new mean.
 
 Each figure below names the run that made it (records in ``runs/``).
 Figures that rest on the SRAMs' typical-only timing or power
@@ -118,33 +165,35 @@ is assumed to be driven like the other inputs, by a BUFx4_ASAP7_75t_R.
 One tree from ``clk`` runs along the central channel. It drives the top's
 registers and the eight tile ``clk`` pins, and is balanced to the tiles'
 insertion (266 to 283 ps at SS and 150 to 156 ps at FF, from the tile's
-timing views of tile-08). Arrival times from the block's pin, in ps:
+timing views of tile-08). Arrival times from the block's pin in release 1.1,
+in ps:
 
 ==================================================  ================  ================  ================
 figure                                              SS                FF                run
 ==================================================  ================  ================  ================
-tile ``clk`` pins                                   407.5 to 434.3    229.4 to 242.2    top-12
-top registers on ``clk``                            672.9 to 747.6    368.2 to 404.9    top-12
-registers of both levels on ``clk``                 655.0 to 750.3    361.1 to 408.0    top-12, flat
-skew across both levels (limit 100 ps)              95.3              46.9              top-12, flat
-top registers on ``ring_clk``                       147.4 to 163.8    71.5 to 81.3      top-12
-mean insertion at the ``clk`` registers             668.3             376.6             top-12, views
-mean insertion at the ``ring_clk`` registers        120.8             62.0              top-12, views
+tile ``clk`` pins                                   408.8 to 435.4    229.9 to 242.7    eco1-09
+top registers on ``clk``                            665.1 to 745.0    369.1 to 409.0    eco1-09
+registers of both levels on ``clk``                 655.6 to 747.6    361.3 to 412.7    eco1-09, flat
+skew across both levels (limit 100 ps)              91.9              51.4              eco1-09, flat
+top registers on ``ring_clk``                       152.0 to 169.2    73.4 to 83.4      eco1-09
+mean insertion at the ``clk`` registers             670.7             380.4             eco1-09, views
+mean insertion at the ``ring_clk`` registers        124.8             63.7              eco1-09, views
 ==================================================  ================  ================  ================
 
 The first five rows come from the routed top's own extraction, the last two
 from the views' clock reports of the package
 (``prach_top/prach_top_{slow,typical,fast}.clock.rpt``), which also name the
 budgets' reference register and give the early and late arrival at each tile
-pin. At TT the mean insertion is 483.3 ps on ``clk`` and 83.2 ps on
-``ring_clk``. The skew across both levels leaves 4.7 ps of the 100 ps limit at
-SS; the top's tree came out 120 ps deeper than in top-09 (``runs/``, release
-record).
+pin. At TT the mean insertion is 486.7 ps on ``clk`` and 85.6 ps on
+``ring_clk``. The skew across both levels leaves 8.1 ps of the 100 ps limit at
+SS. In release 1.0 it left 4.7 ps, after the top's tree came out 120 ps deeper
+than in top-09 (``runs/``, release 1.0 record), and the ECO's column trunk
+was brought back to release 1.0's latest register (``runs/``, ECO record).
 
 The I/O budgets count from the mean arrival of each clock at the block's
 port registers, not from its pin. The chip therefore clocks its interface
-registers at the block's pin time plus that mean insertion (668.3 ps at SS
-on ``clk``). A chip register clocked later than the
+registers at the block's pin time plus that mean insertion (670.7 ps at SS
+on ``clk`` in release 1.1, 668.3 ps in release 1.0). A chip register clocked later than the
 mean takes the difference out of its budget below. One clocked earlier needs
 at least the difference as minimum delay on its path, because the block's
 minimum delays are 0. Skew inside the block, across both levels, needs nothing from the
@@ -216,12 +265,13 @@ both, resets               ``rst_n``, ``ring_rst_n`` to their synchronizers    n
 
 On ``clk`` an input thus leaves the block 941 - 28 - 420 = 493 ps to its
 first register, and an output is due 941 - 28 - 470 = 443 ps after the
-clock. All port paths meet their budgets. The release run top-12 reads a
-worst slack of +29.9 ps of setup at SS and +11.5 ps of hold at FF (top-09:
-+43.6 ps and +11.0 ps). Its worst setup path is
-the report handshake, ``rpt_ready`` into ``u_report_queue.rpt_valid``, which
-read +43.6 ps in top-09 only because its reference register was then picked
-on ideal wires.
+clock. All port paths meet their budgets. Release 1.1's run eco1-09 reads a
+worst slack of +16.4 ps of setup at SS, on a path inside the new mask logic,
+and +6.5 ps of hold at FF. Release 1.0's run top-12 read +29.9 ps and
++11.5 ps (top-09: +43.6 ps and +11.0 ps), with the report handshake,
+``rpt_ready`` into ``u_report_queue.rpt_valid``, as its worst setup path,
+which read +43.6 ps in top-09 only because its reference register was then
+picked on ideal wires.
 
 The reset row is a bound on the wire inside the block. ``scan_en`` is held
 constant in each mode (0 in ``func``, 1 in ``shift``), so neither mode times
@@ -372,10 +422,13 @@ other SRAM, 16 mW a tile and 128 mW for the block. Without it the workload
 draws about 16.2 mW a tile and 136 mW in all. The top logic figure is the
 total less eight tiles.
 
-In the release run a tile draws 32.164 mW (tile-13) and the block
+In release 1.0's run a tile draws 32.164 mW (tile-13) and the block
 264.3 mW in all (top-12), against 32.175 mW and 264.4 mW in tile-10 and
-top-09. The static drop of the release run is 0.17% in the tile and 0.98% at
-the top on the worst rail.
+top-09. The static drop of that run is 0.17% in the tile and 0.98% at the top
+on the worst rail. Release 1.1 draws 265.8 mW in all (eco1-09), with the
+same tile, and its static drop at the top is 1.16% of VDD and 1.11% of VSS.
+Added to the tile's, the block then takes at most 1.33% of VDD and 1.27% of
+VSS, which leaves the chip 1.67% and 1.73% of the 3% limit.
 
 Supply plan
 -----------
@@ -460,7 +513,10 @@ Hand-off files
 ``build/handoff/`` and writes ``SHA256SUMS`` over them. The netlists and
 SPEF files come from each level's whole sign-off run (tile-13 and top-12 for
 release 1.0), and the views, reports and resolved SDC from the routed levels
-beside them. The release package holds 44 files.
+beside them. The release package holds 44 files. For release 1.1, ``make
+eco-handoff`` builds the same package into ``build/handoff_eco1/`` from the
+ECO's routed top and its whole run (eco1-09), with the tile's files as in
+release 1.0.
 The top's netlist instantiates ``prach_tile``, so flat timing reads both
 folders.
 

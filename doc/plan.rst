@@ -898,7 +898,7 @@ no more than 35 bits.
      - 18
 
 The table comes from the power kernel of the transform,
-|sin(πLx/N) / (L sin(πx/N))|² at x bins from the true peak. For each d we take
+``|sin(πLx/N) / (L sin(πx/N))|²`` at x bins from the true peak. For each d we take
 the largest ratio of a bin d bins from a peak's largest bin to that bin, over
 the peak's fractional position, and the largest such ratio at d or beyond, so
 that the bound never rises with distance. k(d) is the largest shift that
