@@ -222,13 +222,17 @@ HANDOFF_INPUTS = \
   $(foreach mode,$(HANDOFF_MODES),constraints/prach_tile_$(mode).sdc constraints/prach_top_$(mode).sdc) \
   signoff/prach_top.bumps.toml
 
-.PHONY: handoff handoff-inputs
+.PHONY: handoff handoff-package handoff-inputs
+# The package of the current release, 1.1 (flow/eco/eco.mk). Release 1.0's package is built at its own
+# commit, whose flat timing reports are those of its top.
+handoff: eco-handoff
+
 handoff-inputs:
 	@missing=0; for path in $(HANDOFF_INPUTS); do \
 	  if [ ! -s $$path ]; then echo "handoff: missing input $$path"; missing=1; fi; done; \
 	  if [ $$missing = 1 ]; then echo "handoff: run make signoff first, which also times both levels flat into $(HANDOFF_FLAT_RUN)"; exit 1; fi
 
-handoff: handoff-inputs
+handoff-package: handoff-inputs
 	$(MAKE) --no-print-directory top-views view-readback handoff-sdc port-budgets
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/prach_tile $(HANDOFF)/prach_top $(HANDOFF)/flat

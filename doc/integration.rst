@@ -509,14 +509,15 @@ Estimates and what was not checked
 Hand-off files
 ==============
 
-``make handoff`` copies the views of the last ``make signoff`` into
-``build/handoff/`` and writes ``SHA256SUMS`` over them. The netlists and
+At release 1.0's commit, ``make handoff`` copies the views of the last
+``make signoff`` into ``build/handoff/`` and writes ``SHA256SUMS`` over
+them. The netlists and
 SPEF files come from each level's whole sign-off run (tile-13 and top-12 for
 release 1.0), and the views, reports and resolved SDC from the routed levels
 beside them. The release package holds 44 files. For release 1.1, ``make
-eco-handoff`` builds the same package into ``build/handoff_eco1/`` from the
-ECO's routed top and its whole run (eco1-09), with the tile's files as in
-release 1.0.
+handoff`` (``make eco-handoff`` at the release commit) builds the same
+package into ``build/handoff_eco1/`` from the ECO's routed top and its whole
+run (eco1-09), with the tile's files as in release 1.0.
 The top's netlist instantiates ``prach_tile``, so flat timing reads both
 folders.
 

@@ -114,11 +114,11 @@ eco-leakage-table: eco-source
 	  || { tail -20 $(ECO_BUILD)/leakage_table.log; exit 1; }
 
 # HAND-OFF OF RELEASE 1.1
-# The package of make handoff, built from the ECO's routed top and its own sign-off run, with views
-# and a package folder of its own. The tile's part is that of release 1.0.
+# The hand-off package, built from the ECO's routed top and its own sign-off run, with views and a
+# package folder of its own. The tile's part is that of release 1.0. make handoff builds it too.
 ECO_VIEWS_BUILD ?= build/views_eco1
 ECO_HANDOFF ?= build/handoff_eco1
 .PHONY: eco-handoff
 eco-handoff:
-	$(MAKE) --no-print-directory handoff TOP_BUILD=$(ECO_BUILD) HANDOFF_TOP_RUN=$(ECO_SIGNOFF_OUT) \
+	$(MAKE) --no-print-directory handoff-package TOP_BUILD=$(ECO_BUILD) HANDOFF_TOP_RUN=$(ECO_SIGNOFF_OUT) \
 	  VIEWS_BUILD=$(ECO_VIEWS_BUILD) HANDOFF=$(ECO_HANDOFF)
