@@ -48,10 +48,11 @@ Release 1.1
   up a few weak detections next to a strong one, which the specification
   lists with their figures.
 - Layout. Pins, pin order, outline, the bump plan and the tile (GDS and
-  views, sha256 of ``prach_tile.gds`` 41c27bb8...0e19 in both releases) are
-  unchanged, which sign-off's ``frozen`` check holds. The top gains 5,037
-  cells in its west column, loses 7, and two buffers of its clock trunk take
-  the LVT cell of the same size.
+  views) are unchanged. The tile's GDS, LEF and three Liberty views built at
+  either release's commit have the same sha256 (``runs/``, release 1.1
+  record), and sign-off's ``frozen`` check holds the top's pins, pin order
+  and outline. The top gains 5,037 cells in its west column, loses 7, and
+  two buffers of its clock trunk take the LVT cell of the same size.
 - Timing views. The top's Liberty views, netlist, SPEF and resolved SDC are
   renewed and must replace release 1.0's. The mean clock insertion moves by
   a few ps, and the chip clocks its interface registers at the new figure.

@@ -78,11 +78,25 @@ cells_moved            0          goal at most 2
 nets_rerouted          7,168      nets whose pins changed, and nets the router moved
 =====================  =========  ===========================================================
 
-The tile's GDS is the same file in both releases (sha256 41c27bb8...0e19), and
-the ECO's merged GDS of this run equals the one of run eco1-08 byte for byte
-(sha256 81e810fd...). The figures of eco1-08 therefore stand for this run,
-except the mutants: the three cases added since caught five of the seven
-survivors, and the two left change no output (``doc/plan.rst``, Known misses).
+The tile's files are the same in both releases. Built at release 1.0's
+commit ``e3c375d`` (``make tile-gds tile-views tile-abstract`` in a fresh
+clone) and in this run, they have the same sha256:
+
+======================  ================================================================
+file                    sha256
+======================  ================================================================
+prach_tile.gds          41c27bb876e68aea59449a6ecc8fbc166b2585a6d1b20342328a63e857580e19
+prach_tile.lef          6c19bde97a8f4c992de1ace7b05b225db40c230f8f3191589459eb59a4a7d387
+prach_tile_slow.lib     a1a28cbd2f8b44f5f056b99098a1e25a07689641628ab4f6125022402a1006ce
+prach_tile_typical.lib  c9ec167b3913e6acf69d3b62f4586fe3ad4d15caf525659e7eb738e88e03b572
+prach_tile_fast.lib     38de9c8a57dc577860f6521b93960e040001ca40e54af2e20e7b9e319b90b022
+======================  ================================================================
+
+The ECO's merged GDS of this run equals the one of run eco1-08 byte for byte
+(sha256 81e810fdb753e7c2...). The figures of eco1-08 therefore stand for this
+run, except the mutants: the three cases added since caught five of the seven
+survivors, and the two left change no output (``doc/plan.rst``, Known
+misses).
 
 Before and after
 ----------------
