@@ -297,3 +297,68 @@ smallest Nc 13); the circular distance across bins 1,023 and 0; the settle
 order and the update of the two sources; and sources that are complete
 before the readout. With a Doppler shift of a whole subcarrier a lone
 preamble gives one report, type A and type B.
+
+Review of the tile's power recovery
+===================================
+
+The clock gates, the squarers' operand isolation and the multipliers' unity
+path of release 1.2 were reviewed from the change and the specification
+(*Clock gating* in the plan, *Tile ports* in the interface specification).
+The cases were worked cycle by cycle and run in the simulator, with the
+release 1.1 RTL beside each of the eight tiles in every bench run (every
+valid word, SRAM access, IFFT result and power value compared), a tile-alone
+random bench with jobs cancelled inside the IFFT and resets in traffic, and
+every 19-bit input of the unity path against the multiplier. No functional
+fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 25 20 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - 1
+     - The first text said that an east data port keeps its last valid word
+       while the bus is idle. Tile 1's ring output takes the idle byte that
+       entered after a frame, and the first sum of a burst carries the held
+       idle word.
+     - medium
+     - The specification now says that idle data is not defined and must
+       not be used. The top already takes the sum only with its valid.
+     - not covered by a test (the bench sees the top's ports, whose
+       reports depend only on valid words)
+     - fixed in the specification
+   * - 2
+     - 321 new registers make every tile chain 496 flops long, outside the
+       455 to 456 that the tile scan shift simulation accepts.
+     - medium
+     - The simulation's bounds and the plan's chain figures follow the
+       rebuilt tile.
+     - ``make scan-shift``
+     - fixed
+   * - 3
+     - The gate table named two gates by the wrong path, and named the
+       unity path's scaler as a gate.
+     - low
+     - Paths corrected.
+     - not covered by a test
+     - fixed in the plan
+   * - 4
+     - The profile fetch term of the sum gate never opens it alone before a
+       valid bin, since ``west_sum_valid`` was high the cycle before.
+     - low
+     - Term removed. A mutant of a gate enable that changes only idle data
+       changes no output, and stays a survivor if drawn.
+     - bench, every run
+     - fixed, survivors listed
+
+Found sound: the alignment of ``unity_next`` and ``unity`` with the
+butterfly's sum registers and the multipliers' product stage in every stage,
+at the first and last butterfly, across back-to-back stages, drains and a job
+start inside the IFFT; the unity path against the product for all 2^19
+inputs and the extremes; every new gate opening in reset with ``scan_en`` as
+its test enable; and the four-state check on the changed tile.

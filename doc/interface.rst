@@ -222,6 +222,11 @@ south edge.
 
 Every tile port is on ``clk``.
 
+The data of the spectrum, root and sum buses (every bit but ``_valid`` and
+``_first``) is defined only in cycles in which the bus's ``_valid`` is high,
+and ``_ring_data`` only with ``_ring_valid`` high. In other cycles it may
+hold or change, and a receiver must not use it.
+
 Each edge has 130 bus pins. Apart from the sum, the only logic between the
 west and east registers is the ring node, which may change a frame addressed
 to it, and the ID increment. Tile 0 gets ``west_tile_id`` = 0 and

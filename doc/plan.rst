@@ -1309,6 +1309,59 @@ access cycle. Register groups that idle for long stretches (the IFFT data path
 outside its stages, the search state between jobs, the report queue) have
 gates as well.
 
+Release 1.2 gates the tile's registers that release 1.1 clocked in every
+cycle, and stops the logic that switched while its result was not used. The
+functional enables of these gates are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - gate
+     - registers
+     - enable
+   * - ``u_spec_gate``
+     - spectrum bus data, west and east
+     - ``west_spec_valid`` or the registered ``spec_valid``
+   * - ``u_root_gate``
+     - root bus data, west and east
+     - ``west_root_valid`` or the registered ``root_valid``
+   * - ``u_readout.u_sum_gate``
+     - sum input, sum output and addend
+     - ``west_sum_valid`` or the registered ``sum_valid``
+   * - ``u_ring_node.u_byte_gate``
+     - ring byte in, byte out and the frame address
+     - ``west_ring_valid`` or the registered ``ring_valid``
+   * - ``u_butterfly.u_multiply_gate``
+     - sums of butterfly outputs 1 to 3 into the multipliers
+     - IFFT active and the next twiddle is not exactly one
+   * - ``u_butterfly.u_unity_gate``
+     - the same sums on the unity path
+     - IFFT active and the next twiddle is exactly one
+   * - ``g_twiddle_mult[q].u_mult.u_product_gate``
+     - partial products
+     - IFFT active and the twiddle is not exactly one
+   * - ``g_twiddle_mult[q].u_mult.u_unity_scale.u_data_gate``
+     - unity path, rounded and saturated sum
+     - IFFT active and a unity sum in either of its two stages
+
+Each bus data register then loads only around its valid cycles. Data in
+cycles with valid low is not defined (*Tile ports* in the interface
+specification), and every valid word and every sum is as before. The addend
+needs no term of its own, because a valid bin at the adder always follows a
+cycle with ``west_sum_valid`` high, which clocks the addend.
+
+The twiddle is exactly one (16,384 + 0j in Q1.14) in every butterfly of stage
+5 and in the first butterfly of each block of stages 1 to 4, 341 of the 1,280
+butterflies of a job. A product by one is the sum rounded by 2 bits and
+saturated to 17 bits, which is what ``u_scale`` does to output 0, so those
+sums take a copy of that path, and the multiplier's inputs and partial
+products hold. The twiddle table raises ``unity_next`` with the table stage
+and ``unity`` with the twiddle registers, and each multiplier selects the
+unity result two cycles later. The power unit's squarers see zero while
+``write_valid`` is low, since the IFFT results change in every stage but only
+the last stage is squared.
+
 
 Power and IR drop
 =================

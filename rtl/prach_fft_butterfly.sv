@@ -10,7 +10,9 @@ module prach_fft_butterfly (
   input  logic [3:0][33:0] b_rd,
   input  logic [2:0]       stage,          // tag of the rotation cycle
   input  logic [7:0]       butterfly,
-  output logic [3:0][37:0] sum             // {I[18:0], Q[18:0]} for q = 0..3
+  input  logic             unity_next,     // twiddles of the sums being formed are exactly one
+  output logic [3:0][37:0] sum,            // {I[18:0], Q[18:0]} for q = 0..3
+  output logic [3:1][37:0] unity_sum       // outputs 1 to 3 when their twiddle is one
 );
 
   localparam logic [7:0] FIRST_PAD = 8'd71;
@@ -97,11 +99,41 @@ module prach_fft_butterfly (
   assign d_i = 18'(x_i[1]) - 18'(x_i[3]);
   assign d_q = 18'(x_q[1]) - 18'(x_q[3]);
 
+  logic [3:1][37:0] twiddled;
+
+  assign twiddled[1] = {19'(v_i) - 19'(d_q), 19'(v_q) + 19'(d_i)};
+  assign twiddled[2] = {19'(u_i) - 19'(w_i), 19'(u_q) - 19'(w_q)};
+  assign twiddled[3] = {19'(v_i) + 19'(d_q), 19'(v_q) - 19'(d_i)};
+
   always_ff @(posedge data_clk) begin
     sum[0] <= {19'(u_i) + 19'(w_i), 19'(u_q) + 19'(w_q)};
-    sum[1] <= {19'(v_i) - 19'(d_q), 19'(v_q) + 19'(d_i)};
-    sum[2] <= {19'(u_i) - 19'(w_i), 19'(u_q) - 19'(w_q)};
-    sum[3] <= {19'(v_i) + 19'(d_q), 19'(v_q) - 19'(d_i)};
+  end
+
+  // Outputs 1 to 3 go to the twiddle multipliers, except where the twiddle is exactly one. Those sums
+  // go to registers of their own, so the multipliers' inputs hold and their logic does not switch.
+  logic multiply_clk;
+  logic unity_clk;
+
+  prach_clock_gate u_multiply_gate (
+    .clk         (clk),
+    .enable      ((active & ~unity_next) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (multiply_clk)
+  );
+
+  prach_clock_gate u_unity_gate (
+    .clk         (clk),
+    .enable      ((active & unity_next) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (unity_clk)
+  );
+
+  always_ff @(posedge multiply_clk) begin
+    sum[3:1] <= twiddled;
+  end
+
+  always_ff @(posedge unity_clk) begin
+    unity_sum <= twiddled;
   end
 
 endmodule

@@ -6,7 +6,9 @@ module prach_fft_twiddle (
   input  logic             active,
   input  logic [2:0]       stage,          // tag three cycles before the multiplier
   input  logic [7:0]       butterfly,
-  output logic [3:1][31:0] twiddle         // {WR[15:0], WI[15:0]}, Q1.14
+  output logic [3:1][31:0] twiddle,        // {WR[15:0], WI[15:0]}, Q1.14
+  output logic             unity_next,     // the next twiddles are exactly one
+  output logic             unity           // these twiddles are exactly one
 );
 
   logic data_clk;
@@ -39,6 +41,23 @@ module prach_fft_twiddle (
     angle[1] = {2'b00, step};
     angle[2] = {1'b0, step, 1'b0};
     angle[3] = {2'b00, step} + {1'b0, step, 1'b0};
+  end
+
+  // UNITY FLAGS
+  // A step of zero gives angle zero on every output, whose table entry is exactly one.
+  logic unity_index;
+
+  always_ff @(posedge data_clk) begin
+    if (rst) begin
+      unity_index <= 1'b0;
+      unity_next  <= 1'b0;
+      unity       <= 1'b0;
+    end
+    else begin
+      unity_index <= (step == 8'd0);
+      unity_next  <= unity_index;
+      unity       <= unity_next;
+    end
   end
 
   always_ff @(posedge data_clk) begin

@@ -6,6 +6,8 @@ module prach_fft_twiddle_mult (
   input  logic        active,
   input  logic [37:0] sum,      // {I[18:0], Q[18:0]}
   input  logic [31:0] twiddle,  // {WR[15:0], WI[15:0]}
+  input  logic        unity,      // the twiddle is exactly one
+  input  logic [37:0] unity_sum,  // the sum when the twiddle is one
   output logic [33:0] result    // {I[16:0], Q[16:0]}
 );
 
@@ -14,12 +16,47 @@ module prach_fft_twiddle_mult (
   localparam logic signed [19:0] LIMIT_LOW = -20'sd65536;
 
   logic data_clk;
+  logic product_clk;
 
   prach_clock_gate u_data_gate (
     .clk         (clk),
     .enable      (active | rst),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
+  );
+
+  prach_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      ((active & ~unity) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  // UNITY PATH
+  // A product with a twiddle of exactly one is the sum rounded by 2 bits and saturated, as output 0 is.
+  // That path runs for every cycle in which either of its stages holds a unity sum.
+  logic        unity_late;
+  logic        unity_out;
+  logic [33:0] unity_result;
+
+  always_ff @(posedge data_clk) begin
+    if (rst) begin
+      unity_late <= 1'b0;
+      unity_out  <= 1'b0;
+    end
+    else begin
+      unity_late <= unity;
+      unity_out  <= unity_late;
+    end
+  end
+
+  prach_fft_scale u_unity_scale (
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .active  (active & (unity | unity_late)),
+    .sum     (unity_sum),
+    .result  (unity_result)
   );
 
   // PARTIAL PRODUCTS
@@ -49,7 +86,7 @@ module prach_fft_twiddle_mult (
   logic signed [25:0] qr_high;   // a_q * WR
   logic signed [26:0] qr_low;
 
-  always_ff @(posedge data_clk) begin
+  always_ff @(posedge product_clk) begin
     ir_high <= 26'(a_i * wr_high);
     ir_low  <= 27'(a_i * wr_low);
     qi_high <= 26'(a_q * wi_high);
@@ -94,8 +131,12 @@ module prach_fft_twiddle_mult (
     end
   end
 
+  logic [33:0] product_result;
+
   always_ff @(posedge data_clk) begin
-    result <= {real_result, imaginary_result};
+    product_result <= {real_result, imaginary_result};
   end
+
+  assign result = unity_out ? unity_result : product_result;
 
 endmodule

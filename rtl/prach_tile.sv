@@ -102,7 +102,17 @@ module prach_tile (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The data registers load only around valid cycles, and keep their last word while the bus is idle.
+  logic spec_clk;
+
+  prach_clock_gate u_spec_gate (
+    .clk         (clk),
+    .enable      (west_spec_valid | spec_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (spec_clk)
+  );
+
+  always_ff @(posedge spec_clk) begin
     spec_beam          <= west_spec_beam;
     spec_occasion      <= west_spec_occasion;
     spec_i             <= west_spec_i;
@@ -136,7 +146,16 @@ module prach_tile (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic root_clk;
+
+  prach_clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (west_root_valid | root_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (root_clk)
+  );
+
+  always_ff @(posedge root_clk) begin
     root_occasion      <= west_root_occasion;
     root_beams         <= west_root_beams;
     root_i             <= west_root_i;
@@ -243,6 +262,9 @@ module prach_tile (
   logic [3:0][33:0]       b_rd;
   logic [3:0][37:0]       butterfly_sum;
   logic [3:1][31:0]       twiddle;
+  logic                   twiddle_unity_next;
+  logic                   twiddle_unity;
+  logic [3:1][37:0]       unity_sum;
   logic [3:0][33:0]       result;
 
   prach_fft_control u_fft_control (
@@ -301,27 +323,31 @@ module prach_tile (
 
   // BUTTERFLY AND TWIDDLES
   prach_fft_butterfly u_butterfly (
-    .clk       (clk),
-    .rst       (rst),
-    .scan_en   (scan_en),
-    .active    (fft_active),
-    .capture_a (capture_a),
-    .capture_b (capture_b),
-    .a_rd      (a_rd),
-    .b_rd      (b_rd),
-    .stage     (rotate_stage),
-    .butterfly (rotate_butterfly),
-    .sum       (butterfly_sum)
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .active     (fft_active),
+    .capture_a  (capture_a),
+    .capture_b  (capture_b),
+    .a_rd       (a_rd),
+    .b_rd       (b_rd),
+    .stage      (rotate_stage),
+    .butterfly  (rotate_butterfly),
+    .unity_next (twiddle_unity_next),
+    .sum        (butterfly_sum),
+    .unity_sum  (unity_sum)
   );
 
   prach_fft_twiddle u_twiddle (
-    .clk       (clk),
-    .rst       (rst),
-    .scan_en   (scan_en),
-    .active    (fft_active),
-    .stage     (twiddle_stage),
-    .butterfly (twiddle_butterfly),
-    .twiddle   (twiddle)
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .active     (fft_active),
+    .stage      (twiddle_stage),
+    .butterfly  (twiddle_butterfly),
+    .twiddle    (twiddle),
+    .unity_next (twiddle_unity_next),
+    .unity      (twiddle_unity)
   );
 
   prach_fft_scale u_scale (
@@ -335,13 +361,15 @@ module prach_tile (
 
   for (genvar q = 1; q < 4; q++) begin : g_twiddle_mult
     prach_fft_twiddle_mult u_mult (
-      .clk     (clk),
-      .rst     (rst),
-      .scan_en (scan_en),
-      .active  (fft_active),
-      .sum     (butterfly_sum[q]),
-      .twiddle (twiddle[q]),
-      .result  (result[q])
+      .clk       (clk),
+      .rst       (rst),
+      .scan_en   (scan_en),
+      .active    (fft_active),
+      .sum       (butterfly_sum[q]),
+      .twiddle   (twiddle[q]),
+      .unity     (twiddle_unity),
+      .unity_sum (unity_sum[q]),
+      .result    (result[q])
     );
   end
 
@@ -409,6 +437,7 @@ module prach_tile (
   prach_tile_ring_node u_ring_node (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .tile_id         (tile_id),
     .job_start       (job_start),
     .misaligned      (misaligned),

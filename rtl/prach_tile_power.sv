@@ -61,6 +61,12 @@ module prach_tile_power (
     end
   end
 
+  // The butterfly results change in every stage, but only the last stage is squared. The squarers see
+  // zero outside it, so they do not switch while their registers hold.
+  logic [3:0][33:0] operand;
+
+  assign operand = write_valid ? result : '0;
+
   always_ff @(posedge square_clk) begin
     // output bin = q * 256 + butterfly with its base-4 digits reversed
     square_addr <= {butterfly[1:0], butterfly[3:2], butterfly[5:4], butterfly[7:6]};
@@ -69,10 +75,10 @@ module prach_tile_power (
       logic signed [8:0] high_q;
       logic signed [8:0] low_i;
       logic signed [8:0] low_q;
-      high_i = result[q][33:25];
-      low_i = {1'b0, result[q][24:17]};
-      high_q = result[q][16:8];
-      low_q = {1'b0, result[q][7:0]};
+      high_i = operand[q][33:25];
+      low_i = {1'b0, operand[q][24:17]};
+      high_q = operand[q][16:8];
+      low_q = {1'b0, operand[q][7:0]};
       outer_i[q] <= squares(high_i, low_i);
       outer_q[q] <= squares(high_q, low_q);
       cross_i[q] <= 17'(high_i * low_i);

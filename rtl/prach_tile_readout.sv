@@ -122,6 +122,7 @@ module prach_tile_readout (
 
   // SUM
   logic        sum_valid;
+  logic        sum_clk;
   logic [31:0] sum_data;
   logic [28:0] addend;
 
@@ -129,21 +130,35 @@ module prach_tile_readout (
     if (rst) begin
       sum_valid      <= 1'b0;
       east_sum_valid <= 1'b0;
-      addend         <= '0;
     end
     else begin
       sum_valid      <= west_sum_valid;
       east_sum_valid <= sum_valid;
-      if (fetch[3]) begin
-        addend <= profile[bank[3]];
-      end
-      else begin
-        addend <= '0;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The adder's registers run only around valid bins. The addend is clocked in every cycle before a
+  // valid bin reaches the adder, so it is zero there unless a bin was fetched.
+  prach_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (west_sum_valid | sum_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    if (rst) begin
+      addend <= '0;
+    end
+    else if (fetch[3]) begin
+      addend <= profile[bank[3]];
+    end
+    else begin
+      addend <= '0;
+    end
+  end
+
+  always_ff @(posedge sum_clk) begin
     sum_data      <= west_sum_data;
     east_sum_data <= sum_data + {3'b000, addend};
   end

@@ -2,6 +2,7 @@
 module prach_tile_ring_node (
   input  logic       clk,
   input  logic       rst,
+  input  logic       scan_en,
   input  logic [2:0] tile_id,
   input  logic       job_start,
   input  logic       misaligned,
@@ -34,7 +35,17 @@ module prach_tile_ring_node (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The byte registers run only around valid bytes, since the ring is idle nearly all the time.
+  logic byte_clk;
+
+  prach_clock_gate u_byte_gate (
+    .clk         (clk),
+    .enable      (west_ring_valid | ring_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (byte_clk)
+  );
+
+  always_ff @(posedge byte_clk) begin
     ring_data <= west_ring_data;
   end
 
@@ -76,7 +87,7 @@ module prach_tile_ring_node (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge byte_clk) begin
     if (frame_byte && (position == 2'd1)) begin
       address <= ring_data;
     end
@@ -134,7 +145,7 @@ module prach_tile_ring_node (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge byte_clk) begin
     if (start_byte && start_hit) begin
       east_ring_data <= ring_data | 8'h40;
     end
