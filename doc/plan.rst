@@ -1294,9 +1294,11 @@ The tile's chains are threaded again after its own tree in the same way,
 each keeping its first and last flop, so the tile's ports and the chain order
 at its boundary stay. Of the tile's 3,639 hops, 3,270 then stay within one
 leaf, against 1,922 when stitched by location alone (run tile-12).
-The chains are 4,647 to 4,660 flops long (455 or 456 in each tile) and chain
-8 holds 268, which the scan shift simulation of the routed top shows
-(``make top-scan-shift``).
+In release 1.1 the chains were 4,647 to 4,660 flops long (455 or 456 in each
+tile) and chain 8 held 268, which the scan shift simulation of the routed top
+shows (``make top-scan-shift``). Release 1.2's tile holds 496 flops in each
+chain, so each top chain grows by 321 to 328 flops. The whole lengths of
+release 1.2 are not yet recorded.
 
 
 Clock gating
@@ -1617,7 +1619,7 @@ These run in CI (``make check``) unless marked planned.
   jobs are not covered.
 - A scan shift simulation through the eight chains of the placed tile
   netlist (``make scan-shift``), with the kit's cell models: the pattern
-  must leave each chain after exactly its length (455 or 456 flops),
+  must leave each chain after exactly its length (496 flops),
   inverted where the length is odd. A netlist with one broken link is
   refused (``make scan-shift-refuses``).
 
