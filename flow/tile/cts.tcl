@@ -52,7 +52,8 @@ global_connect
 detailed_placement
 
 # CLOCK TREE
-clock_tree_synthesis -max_skew $cts_max_skew -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+clock_tree_synthesis -max_skew $cts_max_skew -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -sink_clustering_buffer $cts_leaf_buffers
 
 # SRAMS BACK ON THEIR BRANCHES
 dict for {name entry} $sram_gates {

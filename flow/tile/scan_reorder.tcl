@@ -68,7 +68,7 @@ proc scan_next {net} {
         set pin [[$iterm getMTerm] getName]
         if {[string match SDFH* $master] && $pin eq "SI"} {
           lappend found [list flop $iterm]
-        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
           set output [[$inst findITerm Y] getNet]
           if {$output eq "NULL"} continue
           if {[lsearch -glob [lmap bterm [$output getBTerms] {$bterm getName}] "east_scan_out*"] >= 0} {
@@ -183,7 +183,7 @@ set left 1
 while {$left} {
   set left 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} continue
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL"} continue
     if {[llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {

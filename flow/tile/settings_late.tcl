@@ -2,6 +2,9 @@
 set cts_max_skew 30                ;# ps, well inside the 100 ps flop budget
 set cts_cluster_size 24
 set cts_cluster_diameter 40
+# Leaf buffers drive about 15 registers each. The larger sizes that the tree builder picks on its own
+# cost more internal power at every clock edge than their slew needs.
+set cts_leaf_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 set corners {slow fast}
 
 # TIMING REPAIR
