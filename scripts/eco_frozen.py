@@ -41,7 +41,7 @@ def main():
     text = HEADER + f'''[frozen]
 start = "{args.start}"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "functional ECO of the search on the routed top of release 1.0: the leakage mask of release 1.1"
+reason = "functional ECO of the search on the routed top as built on the current tile: the leakage mask of release 1.1"
 except = [
   # new clock leaves of the change's registers and the taps that drive them ({len(copies)})
   "eco1_clkbuf_*",

@@ -67,3 +67,11 @@ hold = { scan_en = 0 }
 ports = ["west_scan_in*", "east_scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement; the RTL ties east_scan_out low"
+
+# POWER RECOVERY OF RELEASE 1.2
+# Logic power at TT on the workload, the tile's power less its macros, 15% below release 1.1's 6.141 mW
+# (32.164 less 26.022 mW, run tile-15).
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 5.220

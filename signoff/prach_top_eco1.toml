@@ -70,8 +70,10 @@ reason = "FIFO words, selected by the read pointer only after the write pointer 
 committed = "signoff/prach_top.bumps.toml"
 built = "build/prach_top/bumps.toml"
 
-# FROZEN LAYOUT OF RELEASE 1.0
-# The ECO starts from the routed top of release 1.0 as make signoff builds it. Pins, their order, the
+# FROZEN LAYOUT OF THE START
+# The ECO starts from the top as the flow builds it on the current tile, which make signoff builds first
+# (release 1.2's tile since that release; release 1.1 started from the top on release 1.0's tile). The
+# top's RTL and scripts are those of release 1.0. Pins, their order, the
 # outline, every start cell's place and the clock tree stay as they are, but for the cells that the
 # included [frozen] table lists by cause. The committed table must equal the one of this layout.
 [[rebuilt]]
@@ -120,7 +122,7 @@ reason = "unchanged by the ECO; drawn by the run of release 1.0"
 
 [[mutants.keep]]
 module = "prach_tile"
-reason = "unchanged by the ECO; drawn by the run of release 1.0"
+reason = "unchanged by the ECO; drawn by the tile's own run, prach_tile"
 
 [[mutants.keep]]
 module = "prach_top_ring_node"
