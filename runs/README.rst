@@ -51,8 +51,11 @@ eco1-07  prach_top   unit per source, tapped clock leaves   +14.2   0       +6.5
 eco1-08  prach_top   LVT column trunk, SIGNOFF PASS         +16.4   0       +6.5    0           0           flat skew 91.9 ps, 265.8 mW             `eco1_layout.rst`_
 tile-15  prach_tile  release run at 7da14a8, SIGNOFF PASS   +27.1   0       +5.5    0           0           26,834 cells, 32.164 mW, as tile-13     `release_1_1.rst`_
 eco1-09  prach_top   release run at 7da14a8, SIGNOFF PASS   +16.4   0       +6.5    0           0           as eco1-08, mutants 29 of 30, 19 of 20  `release_1_1.rst`_
+t12a     prach_tile  routed, --only power,slack             +34.9   0       +4.2    0           n/a         5.482 mW logic, 962 HB cells            `power_1_2_trials.rst`_
+t12b     prach_tile  routed, --only power,slack             +35.4   0       +5.1    0           n/a         5.364 mW logic, 909 HB cells            `power_1_2_trials.rst`_
 =======  ==========  =====================================  ======  ======  ======  ==========  ==========  ======================================  =========================
 
+.. _power_1_2_trials.rst: power_1_2_trials.rst
 .. _tile_01_outline.rst: tile_01_outline.rst
 .. _tile_03_placed.rst: tile_03_placed.rst
 .. _tile_04_faults.rst: tile_04_faults.rst
