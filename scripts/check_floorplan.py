@@ -296,7 +296,7 @@ def check_chains(layout, width, check):
             if inst in components and (pin in ("QN", "Y")):
                 output_net[inst] = net
     # Repairs may put buffers or pairs of inverters between two flops of a chain.
-    buffers = {name for name, component in components.items() if re.match(r"(BUF|INV|HB)", component["master"])}
+    buffers = {name for name, component in components.items() if re.match(r"(BUF|INV|HB|CKINV)", component["master"])}
 
     def reach(net, end):
         """Scan inputs and the chain's end that a net reaches through buffers and inverters."""
