@@ -40,6 +40,7 @@ UNITS = [
 ]
 UNIT_LABELS = dict(UNITS)
 PORT_REGISTER = re.compile(r"(east_)?(spec|root)_\w+|(east_)?rst_n|(east_)?tile_id")
+PORT_GATE = re.compile(r"u_(spec|root)_gate")
 REPAIR_PREFIXES = ("rebuffer", "split", "wire", "input", "output", "max_", "load_slew")
 PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
 
@@ -233,6 +234,8 @@ def unit_of(name):
     if "." in name:
         head = name.split(".")[0]
         unit = head if head.startswith("g_twiddle_mult[") else re.sub(r"\[\d+\]$", "", head)
+        if PORT_GATE.fullmatch(head):
+            unit = "ports"
     else:
         base = re.sub(r"\[\d+\]$", "", re.sub(r"\$.*", "", name))
         unit = "ports" if PORT_REGISTER.fullmatch(base) else None
