@@ -362,3 +362,54 @@ at the first and last butterfly, across back-to-back stages, drains and a job
 start inside the IFFT; the unity path against the product for all 2^19
 inputs and the extremes; every new gate opening in reset with ``scan_en`` as
 its test enable; and the four-state check on the changed tile.
+
+Review of the twiddle hold and the bank write-data gates
+========================================================
+
+The fourth power change holds the twiddle registers while the next twiddle
+is exactly one, and gives each bank's write data its own gate (*Clock
+gating* in the plan). It was reviewed from the change and the same sections
+of the specification. In the simulator the release 1.2 tile before this
+change ran beside the changed one, in 11 random tile runs of 400,000 cycles
+(resets inside a job, 40 to 60 cancels a run, back-to-back jobs, ``scan_en``
+pulses) and in the 11 runs of the top-level bench with all eight tiles. No
+SRAM write (enable, address or data), read, twiddle that a product used,
+result or tile output differed. Two enable mutants (``active & ~unity``
+for the twiddle gate, ``write_set_a`` for the bank gates) changed both
+writes and outputs in that comparison.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 25 20 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - 1
+     - The plan said that a twiddle of one is never loaded. The twiddle
+       registers do load one in reset and in the first three active cycles
+       after a reset, while ``unity`` is still low. No butterfly reaches the
+       multiplier in those cycles.
+     - low
+     - The plan now says that the registers are not loaded when the next
+       twiddle is exactly one.
+     - not covered by a test
+     - fixed in the plan
+   * - 2
+     - In reset and with ``scan_en`` high every gate opens, and the partial
+       products then load the held twiddle where they loaded one before. The
+       difference lasts two cycles after reset, or until the next twiddle
+       that is not one after a scan pulse, and no result takes it.
+     - low
+     - None needed, since the unity path or a later product replaces it.
+     - bench, every run
+     - no fault
+
+Found sound: every bank's write data in each cycle in which the bank is
+written, during the load and in stages 1 to 4, and the alignment of the
+twiddle gate's enable with the product gate and the butterfly's sum gate.
+A mutant of either new enable that changes only data which is never written
+or used changes no output, and stays a survivor if drawn.

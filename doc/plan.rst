@@ -1346,6 +1346,12 @@ functional enables of these gates are:
    * - ``g_twiddle_mult[q].u_mult.u_unity_scale.u_data_gate``
      - unity path, rounded and saturated sum
      - IFFT active and a unity sum in either of its two stages
+   * - ``u_twiddle.u_twiddle_gate``
+     - twiddles of outputs 1 to 3 into the multipliers
+     - IFFT active and the next twiddle is not exactly one
+   * - ``u_fft_control.g_bank[k].u_data_gate``
+     - write data of bank k, shared by sets A and B
+     - a load sample for bank k, or an IFFT write
 
 Each bus data register then loads only around its valid cycles. Data in
 cycles with valid low is not defined (*Tile ports* in the interface
@@ -1357,12 +1363,18 @@ The twiddle is exactly one (16,384 + 0j in Q1.14) in every butterfly of stage
 5 and in the first butterfly of each block of stages 1 to 4, 341 of the 1,280
 butterflies of a job. A product by one is the sum rounded by 2 bits and
 saturated to 17 bits, which is what ``u_scale`` does to output 0, so those
-sums take a copy of that path, and the multiplier's inputs and partial
-products hold. The twiddle table raises ``unity_next`` with the table stage
+sums take a copy of that path. The multiplier's sum and twiddle registers and
+its partial products hold while it runs, because the twiddle registers are
+not loaded when the next twiddle is exactly one. The twiddle table raises ``unity_next`` with the table stage
 and ``unity`` with the twiddle registers, and each multiplier selects the
 unity result two cycles later. The power unit's squarers see zero while
 ``write_valid`` is low, since the IFFT results change in every stage but only
 the last stage is squared.
+
+In the load phase a sample is written to one bank a cycle, so each bank's
+write data loads only in its own load cycles and in the IFFT's writes. The
+other banks' write pins then hold, and every write to sets A and B carries the
+data that it carried before.
 
 
 Power and IR drop

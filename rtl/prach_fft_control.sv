@@ -193,7 +193,7 @@ module prach_fft_control (
   logic [3:0] a_read;
   logic       a_clk;
   logic       b_clk;
-  logic       data_clk;
+  logic [3:0] data_clk;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -231,12 +231,24 @@ module prach_fft_control (
     .gated_clk   (b_clk)
   );
 
-  prach_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (load_valid | write_valid | rst),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
+  // Each bank's write data loads only for a write to that bank, so a load sample reaches one bank's pins.
+  for (genvar k = 0; k < 4; k++) begin : g_bank
+    prach_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (a_load[k] | write_valid | rst),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk[k])
+    );
+
+    always_ff @(posedge data_clk[k]) begin
+      if (load_valid) begin
+        bank_wd[k] <= load_data;
+      end
+      else begin
+        bank_wd[k] <= write_data[k];
+      end
+    end
+  end
 
   always_ff @(posedge a_clk) begin
     for (int k = 0; k < 4; k++) begin
@@ -259,17 +271,6 @@ module prach_fft_control (
       end
       else begin
         b_addr[k] <= read_addr[k];
-      end
-    end
-  end
-
-  always_ff @(posedge data_clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (load_valid) begin
-        bank_wd[k] <= load_data;
-      end
-      else begin
-        bank_wd[k] <= write_data[k];
       end
     end
   end

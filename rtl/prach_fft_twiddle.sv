@@ -6,7 +6,7 @@ module prach_fft_twiddle (
   input  logic             active,
   input  logic [2:0]       stage,          // tag three cycles before the multiplier
   input  logic [7:0]       butterfly,
-  output logic [3:1][31:0] twiddle,        // {WR[15:0], WI[15:0]}, Q1.14
+  output logic [3:1][31:0] twiddle,        // {WR[15:0], WI[15:0]}, Q1.14, held while unity
   output logic             unity_next,     // the next twiddles are exactly one
   output logic             unity           // these twiddles are exactly one
 );
@@ -105,7 +105,17 @@ module prach_fft_twiddle (
   assign quadrant_late[3] = quadrant_three_late;
 
   // UNFOLD
-  always_ff @(posedge data_clk) begin
+  // A unity twiddle is not loaded, so the multipliers' inputs hold while the unity path runs.
+  logic twiddle_clk;
+
+  prach_clock_gate u_twiddle_gate (
+    .clk         (clk),
+    .enable      ((active & ~unity_next) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (twiddle_clk)
+  );
+
+  always_ff @(posedge twiddle_clk) begin
     for (int q = 1; q < 4; q++) begin
       logic signed [15:0] real_part;
       logic signed [15:0] imaginary_part;
