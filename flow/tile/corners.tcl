@@ -56,12 +56,22 @@ proc open_corner_stage {name} {
 
 # Hold repair with the margin of settings_late.tcl. Switches of the router's own that choose which ends to
 # pad come from its settings file, as hold_repair_options.
+# The estimates ahead of sign-off's extraction are most optimistic at the SRAM inputs, so while hold is
+# repaired the SRAM clock pins take the larger hold uncertainty sram_hold_uncertainty.
 proc repair_hold {margin} {
   set options {}
   if {[info exists ::hold_repair_options]} {
     set options $::hold_repair_options
   }
+  set sram_clocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend sram_clocks [get_pins [$inst getName]/clk]
+    }
+  }
+  set_clock_uncertainty -hold $::sram_hold_uncertainty $sram_clocks
   repair_timing -hold -hold_margin $margin {*}$options
+  unset_clock_uncertainty -hold $sram_clocks
 }
 
 # Clock arrival at a pin, midway between early and late, in ps.

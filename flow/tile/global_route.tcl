@@ -23,7 +23,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_corner_stage 5_1_grt.before_repair none
 global_route -start_incremental
-repair_timing -setup -setup_margin 0
+# Setup keeps the tree stage's margin on routed wires, since the gated branches move there (the twiddle
+# registers' branch ended 45 ps after the products' branches).
+repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 unset_case_analysis [get_ports scan_en]
 repair_hold $hold_margin

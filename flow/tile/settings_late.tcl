@@ -13,6 +13,9 @@ set hold_margin 16                 ;# worst optimism of the global route estimat
 set slew_margin 10                ;# percent
 set cap_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# ps, the SDC's 8 ps and 8 ps more at the SRAM inputs, where sign-off read a hold 17 ps below the
+# 16 ps that global route had left
+set sram_hold_uncertainty 16
 
 # ROUTING
 set route_adjustment 0.1
