@@ -1,5 +1,5 @@
-Tile power recovery trials (release 1.2, in progress)
-=====================================================
+Tile power recovery trials (release 1.2)
+========================================
 
 The breakdown of release 1.1 (*Tile power at release 1.1*) put 6.141 mW of
 the tile's 32.164 mW in logic. Its largest causes were the three twiddle
@@ -79,3 +79,50 @@ scan inputs, 108 D pins and 74 output ports. Removing the difference also
 lowered the ports' sign-off hold minimum from 19.8 to 7.9 ps, because the
 global route estimate is optimistic at the ports by 9.4 ps on average. The
 flow was not changed.
+
+Fourth attempt: twiddle hold and bank write data
+------------------------------------------------
+
+The whole sign-off of the final three-attempt RTL (tile-16 below, layout
+of commit ``dce8363``) measured 5.285 mW, still 1.2% short of the goal.
+Two more causes were found in its activity, both of the kind the unity
+path was meant to stop:
+
+- The twiddle registers still loaded exactly one in every unity butterfly.
+  In stage 4 every fourth butterfly is a unity one, so the multipliers'
+  twiddle inputs changed twice around each of the 86 unity runs of a job
+  while their products were not taken. The twiddle registers now have a
+  gate of their own that stays closed while the next twiddle is one.
+- ``bank_wd`` loaded the load sample into all four banks in every load
+  cycle, though one bank is written a cycle. Its 136 registers and the 605
+  buffers and hold cells behind them, up to the pins of both SRAM sets,
+  took 0.35 mW in t12b. Each bank now has its own gate.
+
+The first layout of this RTL (t12d) missed hold by 0.9 ps at sign-off on
+``u_power.wd`` into ``u_profile[3]``, where global route had left 16 ps,
+and setup fell to +25.6 ps on the twiddle registers into the products,
+whose new gated branch came out about 45 ps after the products' branches.
+The flow now repairs hold with 16 ps of clock uncertainty at the SRAM
+clock pins in place of the SDC's 8 ps (t12f), and repairs setup to its
+10 ps margin on routed wires too, not to zero (t12h). A gate per twiddle
+output (t12g) was tried for the late branch and made setup worse, so it
+was dropped. The layouts were built in fresh folders and measured with
+``signoff run --only power,slack``. A layout built at four threads was
+identical to one at eight.
+
+==========================  =========  ======  ======  ======  ======
+figure (TT, workload)       tile-16   t12d    t12f    t12g    t12h
+==========================  =========  ======  ======  ======  ======
+logic power (mW)            5.285      5.117   5.123   5.171   5.145
+clock_power_mw              1.123      1.128   1.126   1.185   1.126
+sequential_power_mw         1.836      1.775   1.775   1.769   1.776
+combinational_power_mw      2.326      2.215   2.221   2.216   2.242
+HB cells                    1,031      1,042   1,184   1,045   1,175
+setup at SS (ps)            +35.1      +25.6   +27.0   +18.6   +32.1
+hold at FF (ps)             +6.3       -0.9    +10.3   +7.1    +10.5
+==========================  =========  ======  ======  ======  ======
+
+From tile-16 to t12h the three multipliers went from 1.610 to 1.559 mW,
+the bank control from 0.413 to 0.368 mW and the cells that drive the SRAM
+pins of sets A and B from 0.217 to 0.138 mW. The layout of t12h is the one
+that the committed flow builds, and its whole sign-off is tile-17.
