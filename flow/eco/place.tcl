@@ -527,9 +527,11 @@ proc lock_start_cells {status} {
   }
 }
 # The new cells are spread by the global placer around the locked start cells first, since their first
-# places crowd the cells that they connect to.
+# places crowd the cells that they connect to. Its target density is kept at 0.70: the column's free
+# rows are few and scattered, and at 0.85 the placer filled bins that the legalizer could not hold, so
+# that it moved 325 cells over 12 rows and stretched the new adders along the west strip.
 lock_start_cells lock
-global_placement -skip_initial_place -density 0.85
+global_placement -skip_initial_place -density 0.70
 detailed_placement
 lock_start_cells start
 set stitched [stitch_new_registers]
