@@ -53,9 +53,19 @@ tile-15  prach_tile  release run at 7da14a8, SIGNOFF PASS   +27.1   0       +5.5
 eco1-09  prach_top   release run at 7da14a8, SIGNOFF PASS   +16.4   0       +6.5    0           0           as eco1-08, mutants 29 of 30, 19 of 20  `release_1_1.rst`_
 t12a     prach_tile  routed, --only power,slack             +34.9   0       +4.2    0           n/a         5.482 mW logic, 962 HB cells            `power_1_2_trials.rst`_
 t12b     prach_tile  routed, --only power,slack             +35.4   0       +5.1    0           n/a         5.364 mW logic, 909 HB cells            `power_1_2_trials.rst`_
+tile-16  prach_tile  whole run, three-attempt RTL, FAIL    +35.1   0       +6.3    0           0           5.285 mW logic, goal 5.220 missed       `power_1_2_trials.rst`_
+t12d     prach_tile  twiddle hold, bank gates, FAIL         +25.6   0       -0.9    0           n/a         5.117 mW logic, 1,042 HB cells          `power_1_2_trials.rst`_
+t12f     prach_tile  as t12d, SRAM-pin hold uncertainty     +27.0   0       +10.3   0           n/a         5.123 mW logic, 1,184 HB cells          `power_1_2_trials.rst`_
+t12g     prach_tile  as t12f, a twiddle gate per output     +18.6   0       +7.1    0           n/a         5.171 mW logic, dropped                 `power_1_2_trials.rst`_
+t12h     prach_tile  as t12f, routed setup margin           +32.1   0       +10.5   0           n/a         5.145 mW logic, 1,175 HB cells          `power_1_2_trials.rst`_
+tile-17  prach_tile  whole run of t12h, SIGNOFF PASS        +32.1   0       +10.5   0           0           5.145 mW logic, mutants 28/30, 16/20    `power_1_2_trials.rst`_
+top-13   prach_top   rebuilt on tile-17's views, flow       +27.4   0       +8.3    n/a         not run     30,206 cells, 2,546 hold cells          `top_1_2.rst`_
+eco1-10  prach_top   ECO on top-13, stopped, FAIL           -52.6   -350    n/a     n/a         not run     5,512 cells added, power and IR pass    `top_1_2.rst`_
+eco1-11  prach_top   ECO placed at density 0.70             +8.0    0       +6.4    n/a         not run     4,789 cells added, --only slack         `top_1_2.rst`_
 =======  ==========  =====================================  ======  ======  ======  ==========  ==========  ======================================  =========================
 
 .. _power_1_2_trials.rst: power_1_2_trials.rst
+.. _top_1_2.rst: top_1_2.rst
 .. _tile_01_outline.rst: tile_01_outline.rst
 .. _tile_03_placed.rst: tile_03_placed.rst
 .. _tile_04_faults.rst: tile_04_faults.rst
