@@ -1748,6 +1748,22 @@ second list, so the testbench's known misses are kept here.
        read. Mutant 106 changes the reset value of the FFT butterfly
        counter, which every stage start sets to 0 before use. A rerun of the
        draw with the new checks catches 27 of 30 and 17 of 20.
+   * - release 1.2 tile draw (tile-17): mutants 11, 27, 90, 93, 102, 115
+     - 28 of 30 and 16 of 20 in control logic caught. None changes an
+       output at ``prach_top``'s ports. Mutant 11 keeps ``in_frame`` of the
+       ring node set after byte 3, which the idle cycle after every frame
+       clears. Mutant 27 leaves ``east_root_first`` out of reset, and a stale
+       value meets ``root_valid`` low. Mutant 90 drops the reset term of the
+       ring byte gate, so the byte registers keep idle data through reset,
+       which no valid byte reads. Mutant 93 never raises ``unity_index``, so
+       every butterfly goes through the multipliers, whose product by one
+       equals the unity path's result for all 2^19 inputs (*Review of the
+       tile's power recovery* in the design review); it changes power only.
+       Mutant 102 writes the spectrum buffer's word at every sample, and the
+       last write of each word is the complete one. Mutant 115 gives
+       ``square_valid`` a reset value of 1, and the stray profile write that
+       follows a reset is overwritten by stage 5 before any readout. No
+       test was added, since only a bench of the tile alone could see them.
    * - adjacent preambles, strong signal
      - Release 1.0: from 7 dB above a receiver-set threshold the first
        sidelobe of a zero-delay peak, in the neighbour window's

@@ -32,16 +32,16 @@ prach_top,timed_endpoints,35690
 prach_top,wire_length_um,206540
 prach_top_eco1,bench_cycles,26907
 prach_top_eco1,bench_root_cycles,2400
-prach_top_eco1,cell_area_um2,5803.03
+prach_top_eco1,cell_area_um2,5863.8
 prach_top_eco1,core_area_um2,205937
 prach_top_eco1,die_area_um2,209279
 prach_top_eco1,excepted_endpoints,328
 prach_top_eco1,exceptions,14
-prach_top_eco1,hold_slack_ns,0.006524
+prach_top_eco1,hold_slack_ns,0.006407
 prach_top_eco1,max_delays_ns,0.941
 prach_top_eco1,period_ns,0.941
-prach_top_eco1,power_mw,265.783
-prach_top_eco1,setup_slack_ns,0.016389
-prach_top_eco1,synth_cells,26993
-prach_top_eco1,timed_endpoints,38558
-prach_top_eco1,wire_length_um,298611
+prach_top_eco1,power_mw,257.868
+prach_top_eco1,setup_slack_ns,0.007968
+prach_top_eco1,synth_cells,26907
+prach_top_eco1,timed_endpoints,38556
+prach_top_eco1,wire_length_um,287177
