@@ -63,6 +63,8 @@ top-13   prach_top   rebuilt on tile-17's views, flow       +27.4   0       +8.3
 eco1-10  prach_top   ECO on top-13, stopped, FAIL           -52.6   -350    n/a     n/a         not run     5,512 cells added, power and IR pass    `top_1_2.rst`_
 eco1-11  prach_top   ECO placed at density 0.70             +8.0    0       +6.4    n/a         not run     4,789 cells added, --only slack         `top_1_2.rst`_
 eco1-12  prach_top   whole run of eco1-11, SIGNOFF PASS     +8.0    0       +6.4    0           0           257.87 mW, flat skew 81.6 ps at SS      `top_1_2.rst`_
+tile-18  prach_tile  release run at c124eac, SIGNOFF PASS   +32.1   0       +10.5   0           0           5.145 mW logic, as tile-17              `release_1_2.rst`_
+eco1-13  prach_top   release run at c124eac, SIGNOFF PASS   +8.0    0       +6.4    0           0           257.87 mW, flat skew 81.6 ps at SS      `release_1_2.rst`_
 =======  ==========  =====================================  ======  ======  ======  ==========  ==========  ======================================  =========================
 
 .. _power_1_2_trials.rst: power_1_2_trials.rst
@@ -84,3 +86,4 @@ eco1-12  prach_top   whole run of eco1-11, SIGNOFF PASS     +8.0    0       +6.4
 .. _release_1_0.rst: release_1_0.rst
 .. _eco1_layout.rst: eco1_layout.rst
 .. _release_1_1.rst: release_1_1.rst
+.. _release_1_2.rst: release_1_2.rst
