@@ -223,7 +223,7 @@ HANDOFF_INPUTS = \
   signoff/prach_top.bumps.toml
 
 .PHONY: handoff handoff-package handoff-inputs
-# The package of the current release, 1.1 (flow/eco/eco.mk). Release 1.0's package is built at its own
+# The package of the current release, 1.2 (flow/eco/eco.mk). Release 1.0's package is built at its own
 # commit, whose flat timing reports are those of its top.
 handoff: eco-handoff
 

@@ -37,6 +37,48 @@ hold slack at FF         +11.6 ps    +5.5 ps     +11.0 ps    +11.5 ps
 
 With eight tiles the block holds 243,734 cells (252,052 before).
 
+Release 1.2
+===========
+
+- Function and ports. Nothing changes at the block's ports: reports, ring
+  and scan behave as in release 1.1. Inside, the tile's bus data between
+  valid words is now undefined, which no port shows.
+- Layout. Pins, pin order, outline and the bump plan are unchanged. The
+  tile's LEF is byte-identical to release 1.1's (same sha256), so its
+  footprint and pins are too. Its GDS and netlist are new, with 3,968
+  registers and 58 clock gates in place of 3,647 and 42. Each of the
+  block's scan chains 0 to 7 now holds 496 flops in every tile and 4,975 to
+  5,321 in all (table below).
+- Timing views. Both levels' Liberty views, netlists, SPEF and resolved SDC
+  are new and must replace release 1.1's. The tile's timing arcs change with
+  its new gated branches, and its mean clock insertion is 258.9, 181.8 and
+  137.8 ps at SS, TT and FF (release 1.1: 249.1, 177.4 and 136.4 ps). The
+  top's mean ``clk`` insertion fell by about 65 ps at SS, and the chip
+  clocks its interface registers at the new figures.
+- Power. The tile takes 31.17 mW at TT on the workload (32.16 mW before),
+  of which 5.14 mW is its logic, and the block 257.9 mW (265.8 mW). The
+  SRAM figures are estimates, as before.
+
+======================================  ================  ================  ==========
+figure                                  release 1.1       release 1.2       runs
+======================================  ================  ================  ==========
+top cells, routed                       34,092            34,985            eco1-09, eco1-13
+setup slack at SS (sign-off)            +16.4 ps          +8.0 ps           eco1-09, eco1-13
+hold slack at FF (sign-off)             +6.5 ps           +6.4 ps           eco1-09, eco1-13
+tile setup and hold (sign-off)          +27.1, +5.5 ps    +32.1, +10.5 ps   tile-15, tile-18
+skew across both levels, SS and FF      91.9, 51.4 ps     81.6, 55.5 ps     flat
+mean ``clk`` insertion, SS, TT, FF      670.7, 486.7,     605.9, 442.1,     views
+                                        380.4 ps          348.4 ps
+mean ``ring_clk`` insertion, SS, TT,    124.8, 85.6,      125.4, 86.1,      views
+FF                                      63.7 ps           64.3 ps
+power at TT, in all                     265.8 mW          257.9 mW          eco1-09, eco1-13
+static drop at the top, VDD and VSS     1.16%, 1.11%      1.20%, 1.07%      eco1-09, eco1-13
+======================================  ================  ================  ==========
+
+The budgets' reference register on ``clk`` is now
+``u_config.g_copy[0].root[402]``, the register whose arrival lies nearest
+the new mean.
+
 Release 1.1
 ===========
 
@@ -378,14 +420,14 @@ chain crosses between the clocks.
 =======  ============  ===============================================  ===================  ======
 chain    clock         route                                            length (flops)       run
 =======  ============  ===============================================  ===================  ======
-0 to 7   ``clk``       ``scan_in[k]``, tiles 0 to 7 (455 or 456 flops   4,647 to 4,660       top-08
-                       each), top band, ``scan_out[k]``
-8        ``ring_clk``  ``scan_in[8]``, top ``ring_clk`` flops,          268                  top-08
+0 to 7   ``clk``       ``scan_in[k]``, tiles 0 to 7 (496 flops each),   4,975 to 5,321       eco1-13
+                       top band, ``scan_out[k]``
+8        ``ring_clk``  ``scan_in[8]``, top ``ring_clk`` flops,          268                  eco1-13
                        ``scan_out[8]``
 =======  ============  ===============================================  ===================  ======
 
 Shift runs with ``scan_en`` at 1 and both clocks at 100 MHz, so the longest
-chain loads in 4,660 cycles (46.6 us). ``scan_en`` is also the test enable
+chain loads in 5,321 cycles (53.2 us). ``scan_en`` is also the test enable
 of all clock gates, which opens them in shift. Capture runs with
 ``scan_en`` at 0 at or below the functional rate, which the ``func``
 timing covers. Inside the block ``scan_en`` reaches the tiles through a

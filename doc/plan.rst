@@ -1297,8 +1297,9 @@ leaf, against 1,922 when stitched by location alone (run tile-12).
 In release 1.1 the chains were 4,647 to 4,660 flops long (455 or 456 in each
 tile) and chain 8 held 268, which the scan shift simulation of the routed top
 shows (``make top-scan-shift``). Release 1.2's tile holds 496 flops in each
-chain, so each top chain grows by 321 to 328 flops. The whole lengths of
-release 1.2 are not yet recorded.
+chain, and the routed top of its release run has chains 0 to 7 of 4,975 to
+5,321 flops, since the top's bands were threaded again on the rebuilt top
+(run eco1-13).
 
 
 Clock gating
