@@ -235,6 +235,75 @@ module prach_search
     end
   end
 
+  // LEAKAGE SOURCES
+  // Commits arrive in settle order, so the two largest window peaks of the job are final after the commit of
+  // finish step 3. Equal peaks keep the earlier source. The source's preamble is not kept, because no window
+  // of a preamble can be stronger than that preamble's own strongest window.
+  logic [31:0] first_peak;
+  logic [9:0]  first_bin;
+  logic [31:0] second_peak;
+  logic [9:0]  second_bin;
+  logic        source_pending;
+  logic        above_first_high;
+  logic        equal_first_high;
+  logic        above_first_low;
+  logic        above_second_high;
+  logic        equal_second_high;
+  logic        above_second_low;
+  logic        above_first;
+  logic        above_second;
+
+  // The compares with the commit are registered and the sources update a cycle later, from commit_peak and
+  // commit_bin, which hold until the next commit. Commits are at least three cycles apart (windows span 18 bins
+  // or more, and the commit of finish step 3 follows the one of bin 1023 by three), so none meets a pending update.
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      source_pending <= 1'b0;
+      above_first_high <= 1'b0;
+      equal_first_high <= 1'b0;
+      above_first_low <= 1'b0;
+      above_second_high <= 1'b0;
+      equal_second_high <= 1'b0;
+      above_second_low <= 1'b0;
+    end else begin
+      source_pending <= commit_valid;
+      above_first_high <= commit_peak[31:16] > first_peak[31:16];
+      equal_first_high <= commit_peak[31:16] == first_peak[31:16];
+      above_first_low <= commit_peak[15:0] > first_peak[15:0];
+      above_second_high <= commit_peak[31:16] > second_peak[31:16];
+      equal_second_high <= commit_peak[31:16] == second_peak[31:16];
+      above_second_low <= commit_peak[15:0] > second_peak[15:0];
+    end
+  end
+
+  assign above_first = above_first_high || (equal_first_high && above_first_low);
+  assign above_second = above_second_high || (equal_second_high && above_second_low);
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      first_peak <= '0;
+      first_bin <= '0;
+      second_peak <= '0;
+      second_bin <= '0;
+    end else if (source_pending) begin
+      if (above_first) begin
+        first_peak <= commit_peak;
+        first_bin <= commit_bin;
+        second_peak <= first_peak;
+        second_bin <= first_bin;
+      end else if (above_second) begin
+        second_peak <= commit_peak;
+        second_bin <= commit_bin;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && !clear && source_pending) begin
+      assert (!commit_valid) else $error("commit during a pending source update");
+    end
+  end
+
   // NOISE
   logic [41:0] noise_sum;
   logic [10:0] noise_count;
@@ -257,16 +326,22 @@ module prach_search
   logic [31:0] read_peak;
   logic [9:0]  read_delay;
   logic [2:0]  read_kind;
+  logic [9:0]  read_bin;
+  logic        mask_active;
+  logic [4:0]  mask_v;
+  logic [4:0]  bin_read_index;
 
   logic        update_valid;
   logic [4:0]  update_v;
   logic [2:0]  update_kind;
   logic [31:0] update_peak;
   logic [9:0]  update_offset;
+  logic [9:0]  update_bin;
   logic [34:0] update_energy;
   logic [31:0] update_best;
   logic [9:0]  update_best_delay;
   logic [2:0]  update_best_kind;
+  logic [9:0]  update_best_bin;
   logic        update_better;
 
   logic        write_valid;
@@ -275,8 +350,10 @@ module prach_search
   logic [31:0] write_peak;
   logic [9:0]  write_delay;
   logic [2:0]  write_kind;
+  logic [9:0]  write_bin;
 
   assign read_index = readout_active ? readout_v : commit_v;
+  assign bin_read_index = mask_active ? mask_v : commit_v;
   assign update_better = (update_peak > update_best) || (update_peak == update_best && update_kind < update_best_kind);
 
   prach_det_preamble_store u_store (
@@ -290,11 +367,14 @@ module prach_search
     .write_peak   (write_peak),
     .write_delay  (write_delay),
     .write_kind   (write_kind),
+    .write_bin    (write_bin),
     .read_index   (read_index),
+    .read_bin_index (bin_read_index),
     .read_energy  (read_energy),
     .read_peak    (read_peak),
     .read_delay   (read_delay),
-    .read_kind    (read_kind)
+    .read_kind    (read_kind),
+    .read_bin     (read_bin)
   );
 
   // READ FOR UPDATE
@@ -305,20 +385,24 @@ module prach_search
       update_kind <= '0;
       update_peak <= '0;
       update_offset <= '0;
+      update_bin <= '0;
       update_energy <= '0;
       update_best <= '0;
       update_best_delay <= '0;
       update_best_kind <= '0;
+      update_best_bin <= '0;
     end else begin
       update_valid <= commit_valid;
       update_v <= commit_v;
       update_kind <= commit_kind;
       update_peak <= commit_peak;
       update_offset <= commit_bin - commit_first_bin;
+      update_bin <= commit_bin;
       update_energy <= read_energy;
       update_best <= read_peak;
       update_best_delay <= read_delay;
       update_best_kind <= read_kind;
+      update_best_bin <= read_bin;
     end
   end
 
@@ -331,6 +415,7 @@ module prach_search
       write_peak <= '0;
       write_delay <= '0;
       write_kind <= '0;
+      write_bin <= '0;
     end else begin
       write_valid <= update_valid;
       write_v <= update_v;
@@ -338,6 +423,7 @@ module prach_search
       write_peak <= update_better ? update_peak : update_best;
       write_delay <= update_better ? update_offset : update_best_delay;
       write_kind <= update_better ? update_kind : update_best_kind;
+      write_bin <= update_better ? update_bin : update_best_bin;
     end
   end
 
@@ -391,6 +477,7 @@ module prach_search
   logic [34:0] fetch_energy;
   logic [9:0]  fetch_delay;
   logic [2:0]  fetch_kind;
+  logic [31:0] fetch_peak;
 
   logic        partial_valid;
   logic [4:0]  partial_v;
@@ -413,6 +500,7 @@ module prach_search
       fetch_energy <= '0;
       fetch_delay <= '0;
       fetch_kind <= '0;
+      fetch_peak <= '0;
       partial_valid <= 1'b0;
       partial_v <= '0;
       partial_energy <= '0;
@@ -431,6 +519,7 @@ module prach_search
       fetch_energy <= read_energy;
       fetch_delay <= read_delay;
       fetch_kind <= read_kind;
+      fetch_peak <= read_peak;
 
       partial_valid <= fetch_valid;
       partial_v <= fetch_v;
@@ -450,6 +539,88 @@ module prach_search
     end
   end
 
+  // NOISE ALLOWANCE
+  // Two noise means, with the noise count rounded down to a power of two so that a shift replaces the divide.
+  // Both inputs are final from finish step 2, and the allowance from step 4, long before the readout.
+  logic [3:0]  count_log;
+  logic [33:0] noise_allowance;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_log <= '0;
+      noise_allowance <= '0;
+    end else begin
+      count_log <= '0;
+      for (int bit_index = 1; bit_index < 11; bit_index++) begin
+        if (count_factor[bit_index]) begin
+          count_log <= 4'(bit_index);
+        end
+      end
+      noise_allowance <= 34'({noise_sum, 1'b0} >> count_log);
+    end
+  end
+
+  // LEAKAGE MASK
+  // The strict test (P - A) << k < M holds exactly when P < A + (M >> k) + 1 for a nonzero remainder
+  // M mod 2^k, and P < A + (M >> k) otherwise. The limit on the right needs only the peak bin, which is read
+  // six cycles ahead of the readout, so offset, shift, quotient, the low half of the sum in two bytes and the
+  // high half take a stage each, and the peak meets the limit in two compares. The sources and the store are
+  // final from finish step 7.
+  logic [9:0]  mask_bin;
+  logic        first_covers;
+  logic        second_covers;
+  logic        masked;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      mask_active <= 1'b0;
+      mask_v <= '0;
+    end else if (finish_step == 5'd11) begin
+      mask_active <= 1'b1;
+      mask_v <= '0;
+    end else if (mask_active && mask_v != 5'(MAX_SHIFTS - 1)) begin
+      mask_v <= mask_v + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mask_bin <= '0;
+    end else begin
+      mask_bin <= read_bin;
+    end
+  end
+
+  prach_leak_limit u_first_limit (
+    .clk             (clk),
+    .rst             (rst),
+    .mask_bin        (mask_bin),
+    .source_bin      (first_bin),
+    .source_peak     (first_peak),
+    .noise_allowance (noise_allowance),
+    .fetch_peak      (fetch_peak),
+    .covers          (first_covers)
+  );
+
+  prach_leak_limit u_second_limit (
+    .clk             (clk),
+    .rst             (rst),
+    .mask_bin        (mask_bin),
+    .source_bin      (second_bin),
+    .source_peak     (second_peak),
+    .noise_allowance (noise_allowance),
+    .fetch_peak      (fetch_peak),
+    .covers          (second_covers)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      masked <= 1'b0;
+    end else begin
+      masked <= first_covers || second_covers;
+    end
+  end
+
   // COMPARE AND REPORT
   logic [5:0] report_index;
 
@@ -460,7 +631,7 @@ module prach_search
       report_push <= 1'b0;
       report_data <= '0;
     end else begin
-      report_push <= product_valid && ({8'd0, product, 4'd0} > scaled_noise);
+      report_push <= product_valid && !masked && ({8'd0, product, 4'd0} > scaled_noise);
       report_data <= {occasion, report_index, product_delay, product_kind, product_energy};
     end
   end

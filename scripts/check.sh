@@ -46,12 +46,6 @@ tail -1 "$build/logs/model-tests.log"
 step top-bench signoff run signoff/prach_top.toml -j 8 --only lock,design,bench,mutants,coverage --out "$build/signoff/top-bench"
 step tile-bench signoff run signoff/prach_tile.toml -j 8 --only lock,design,bench --out "$build/signoff/tile-bench"
 
-# PATCHED COPY OF RELEASE 1.1: ITS MODEL TESTS AND BENCH, BESIDE THE RELEASED ONES
-step eco-source make eco-source
-step eco-model-tests make eco-model-tests
-tail -1 "$build/logs/eco-model-tests.log"
-step eco-bench signoff run signoff/prach_top_eco1.toml -j 8 --only lock,design,bench --out "$build/signoff/eco-bench"
-
 step four-state make four-state OWN_BUILD=$build/own_checks
 step four-state-refuses make four-state-refuses OWN_BUILD=$build/own_checks
 

@@ -71,6 +71,7 @@ module prach_tb;
 
   string test_name;
   string case_list;
+  string case_root;
   int    seed;
   int    gap_pct;
   real   clk_period_ns;
@@ -80,6 +81,8 @@ module prach_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "detect";
     if (!$value$plusargs("cases=%s", case_list)) case_list = "";
+    if (!$value$plusargs("case_root=%s", case_root)) case_root = "tests/cases/";
+    if (case_root.len() > 0 && case_root[case_root.len() - 1] != "/") case_root = {case_root, "/"};
     if (!$value$plusargs("gaps=%d", gap_pct)) gap_pct = 0;
     if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = 800000;
   end
@@ -172,7 +175,7 @@ module prach_tb;
     int    probe;
     c = new();
     c.name = name;
-    dir = {"tests/cases/", name, "/"};
+    dir = {case_root, name, "/"};
 
     read_words({dir, "regs.hex"}, count);
     for (int i = 1; i <= count; i++) begin
