@@ -188,9 +188,6 @@ ifneq ($(wildcard flow/top/top.mk),)
 include flow/top/top.mk
 endif
 
-# ECO OF THE ROUTED TOP
-include flow/eco/eco.mk
-
 # CHECKS OF EVERY LANDING
 .PHONY: check signoff
 check:
@@ -223,9 +220,7 @@ HANDOFF_INPUTS = \
   signoff/prach_top.bumps.toml
 
 .PHONY: handoff handoff-package handoff-inputs
-# The package of the current release, 1.2 (flow/eco/eco.mk). Release 1.0's package is built at its own
-# commit, whose flat timing reports are those of its top.
-handoff: eco-handoff
+handoff: handoff-package
 
 handoff-inputs:
 	@missing=0; for path in $(HANDOFF_INPUTS); do \
@@ -394,3 +389,11 @@ top-targets-refuses:
 
 # HOLD CELLS BY PATH
 include tools/hold_cells.mk
+
+# DENSITY OF THE WEST COLUMN
+# Std cells of the routed top over the rows west of the tiles, in total and per band.
+COLUMN_DEF ?= $(TOP_BUILD)/detail_route.def
+.PHONY: column-density
+column-density:
+	mkdir -p $(HOLD_BUILD)
+	$(PYTHON) scripts/column_density.py --def $(COLUMN_DEF) --report $(HOLD_BUILD)/column_density.rpt

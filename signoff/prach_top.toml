@@ -70,3 +70,27 @@ reason = "FIFO words, selected by the read pointer only after the write pointer 
 [[rebuilt]]
 committed = "signoff/prach_top.bumps.toml"
 built = "build/prach_top/bumps.toml"
+
+# GOALS OF RELEASE 1.3
+# Release 1.2's top (run eco1-13) signed off at +8.0 ps setup and +6.4 ps hold; this top is to
+# regain margin, and nothing else may come out worse than release 1.2's: its synthesis had 26,907
+# cells, its block power at TT was 257.9 mW and its static drop 1.2009%.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0065
+
+[[goal]]
+figure = "synth_cells"
+max = 26907
+
+[[goal]]
+figure = "power_mw"
+max = 257.9
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.201
