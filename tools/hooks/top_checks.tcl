@@ -18,8 +18,5 @@ switch $::env(FLOW_STAGE) {
   cts { check_run -allow $top_late_allowed {clocked timed placement} }
   global_route { check_run -allow $top_late_allowed {clocked timed placement} }
   detail_route { check_run -allow [concat $top_late_allowed DRT-9890] {clocked timed placement routed route_violations} }
-  eco_place { check_run -allow $top_late_allowed {clocked timed placement} }
-  eco_route { check_run -allow [concat $top_late_allowed DRT-9890] {clocked timed placement routed route_violations} }
-  eco_fix { check_run -allow [concat $top_late_allowed DRT-9890] {clocked timed placement routed route_violations} }
   default { check_run -allow $top_allowed {clocked timed placement} }
 }
