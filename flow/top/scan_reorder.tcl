@@ -5,7 +5,9 @@
 # their common branch on, and after the first tree such hops took about one hold cell each,
 # while hops within a leaf took none. Each chain segment of the top (scan_in to tile 0, tile 7
 # to scan_out, and the ring_clk chain) keeps its flops and its two ends, and is threaded again
-# leaf by leaf: leaves in order of nearest centre, flops within a leaf by nearest neighbour.
+# leaf by leaf, flops within a leaf by nearest neighbour. The next leaf is the one that shares
+# the deepest branch with the last, and of those the nearest, so that a hop between leaves sees
+# the variation of as short a stretch of the tree as the segment allows.
 # A synchronizer's second stage stays right behind its first.
 
 proc centre {object} {
@@ -95,6 +97,41 @@ proc nearest {entries x y} {
   return $best
 }
 
+# Drivers from the clock port down to a leaf net, through buffers, inverters and clock gates.
+proc branch_of {net_name} {
+  global branch_cache
+  if {[info exists branch_cache($net_name)]} { return $branch_cache($net_name) }
+  set path {}
+  set net [[ord::get_db_block] findNet $net_name]
+  while {$net ne "NULL"} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq {}} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+      set path [linsert $path 0 [$inst getName]]
+      set input [expr {[string match ICG* $master] ? "CLK" : "A"}]
+      set net [[$inst findITerm $input] getNet]
+    } else {
+      break
+    }
+  }
+  set branch_cache($net_name) $path
+  return $path
+}
+
+proc shared_depth {first second} {
+  set depth 0
+  foreach a $first b $second {
+    if {$a ne $b} break
+    incr depth
+  }
+  return $depth
+}
+
 proc reorder {flops start} {
   global second_stage
   set seconds [dict values $second_stage]
@@ -111,8 +148,8 @@ proc reorder {flops start} {
   }
   set order {}
   lassign $start x y
+  set index [nearest $centres $x $y]
   while {[llength $centres]} {
-    set index [nearest $centres $x $y]
     set leaf [lindex $centres $index 0]
     set centres [lreplace $centres $index $index]
     set entries [dict get $leaves $leaf]
@@ -124,6 +161,21 @@ proc reorder {flops start} {
         lappend order [dict get $second_stage $flop]
       }
       set entries [lreplace $entries $index $index]
+    }
+    set branch [branch_of $leaf]
+    set best_depth -1
+    set best_distance Inf
+    set position 0
+    foreach centre $centres {
+      lassign $centre other cx cy
+      set depth [shared_depth $branch [branch_of $other]]
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$depth > $best_depth || ($depth == $best_depth && $distance < $best_distance)} {
+        set best_depth $depth
+        set best_distance $distance
+        set index $position
+      }
+      incr position
     }
   }
   if {[llength $order] != [llength $flops]} {
