@@ -4,12 +4,12 @@ Design review
 
 The plan was reviewed against the requirements before design work. Every
 finding came with a failing case worked through the plan, and the plan was
-fixed for each one. A second review of the plan worked five more cases, and
-one of them is only partly fixed. Bench runs (numbered 1 to 11) and cases
-are those of the verification plan in the detector specification, and model
-tests are in ``tests/test_model.py``. "planned" marks a test or run that does
-not exist yet. The model tests named here ran (46 passes and one expected
-failure), and all eleven bench runs pass on the RTL.
+fixed for each one. A second review of the plan worked five more cases.
+Bench runs (numbered 1 to 11) and cases are those of the verification plan
+in the detector specification, and model tests are in
+``tests/test_model.py``. "planned" marks a test or run that does not exist
+yet. The model tests named here ran (59 passes at commit ``bf2ada2``), and
+all eleven bench runs pass on the RTL.
 
 First review
 ============
@@ -149,18 +149,19 @@ Second review
      - high
      - Shadowing. A window's first bin is ignored when the bin before it is
        larger, and its last bin when the bin after it is larger. Bin 1,005
-       is below bin 1,006, so it no longer counts.
+       is below bin 1,006, so it no longer counts. The leakage mask takes
+       the sidelobes that shadowing leaves.
      - model tests ``test_adjacent_preamble_near_threshold_single_report``
-       (passes, one report a preamble at 5 dB above a receiver threshold),
-       ``test_adjacent_preamble_report_onset`` (passes, the first second
-       report at 7 dB) and
-       ``test_adjacent_preamble_strong_signal_single_report`` (strict
-       expected failure), and bench run 9 on case ``adjacent``
-     - confirmed, fixed up to 7 dB above threshold, where the first second
-       reports appear (2 of 75 trials, the next shift). Beyond that it is a
-       listed weakness. Bin 1,004, the neighbour's second-to-last bin, lies
-       in the first sidelobe (about -13 dB), which the first/last-bin rule
-       does not cover.
+       (one report a preamble at 5 dB above a receiver threshold),
+       ``test_adjacent_preamble_single_report_up_to_20_db`` (5 to 20 dB) and
+       ``test_adjacent_preamble_strong_signal_single_report`` (20 dB SNR a
+       sample), and bench run 9 on cases ``adjacent``, ``leak_type_a`` and
+       ``leak_type_b``
+     - confirmed, fixed. Shadowing removes the leak into bin 1,005. Bin
+       1,004, the neighbour's second-to-last bin, lies in the first sidelobe
+       (about -13 dB). With shadowing alone it gave a second report from
+       7 dB above the threshold, and the leakage mask removes it (Review of
+       the leakage mask).
    * - 2
      - Four occasions sent back to back. Buffer 0 stays owned until about
        158,800 cycles (6,712 + 63 x 2,400 + 900), so occasions 2 and 3 find
@@ -216,12 +217,11 @@ Second review
 Review of the leakage mask
 ==========================
 
-The leakage mask of release 1.1 was reviewed from the detector specification
-alone, with the cases below worked through a floating-point model written
-from the text. The review saw the first form of the mask, whose noise term
-was (P_v Nc - 2 Ns). The allowance A, which rounds Nc to a power of two, came
-after it and was not reviewed again. Tests named here run on the patched copy
-of the sources (``make eco-source``).
+The leakage mask was reviewed from the detector specification alone, with
+the cases below worked through a floating-point model written from the text.
+The review saw the first form of the mask, whose noise term was
+(P_v Nc - 2 Ns). The allowance A, which rounds Nc to a power of two, came
+after it and was not reviewed again.
 
 .. list-table::
    :header-rows: 1
@@ -240,8 +240,8 @@ of the sources (``make eco-source``).
        bins and more from both sources. Ten preambles are reported, against
        eleven without the mask.
      - high
-     - None in release 1.1. These are true correlation peaks and not
-       leakage, and release 1.0 reports them too. The plan lists it under
+     - None. These are true correlation peaks and not leakage, and a
+       search without the mask reports them too. The plan lists it under
        what the mask gives up.
      - not covered by a test
      - open, listed

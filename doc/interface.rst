@@ -385,10 +385,10 @@ A report is transferred on a rising ``clk`` edge with ``rpt_valid`` and
 Reports of one job leave in ascending preamble index, and jobs in issue order
 (occasions in completion order, roots in list order). A job gives at most 18
 reports. Which preambles are reported follows the search's rule
-(*quinebaug-prach detector specification*, Window generator and search). In
-release 1.1 the leakage mask also withholds a preamble whose peak lies
+(*quinebaug-prach detector specification*, Window generator and search). The
+rule includes the leakage mask, which withholds a preamble whose peak lies
 within the sidelobe leakage of one of the job's two strongest window peaks
-(Leakage mask (release 1.1)).
+(Leakage mask).
 
 Reports wait in a queue of 16 entries, and ``rpt_ready`` may stay low for any
 time. A report that finds 16 entries held at the start of its cycle is

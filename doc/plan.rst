@@ -42,8 +42,9 @@ Data flow
   its profile bin between its west and east registers, and the last tile
   returns the summed profile to the search.
 - Search. The window generator names the zone of each bin, the search keeps
-  the window peaks and the noise, compares each preamble with the threshold and
-  pushes reports into the report queue (``rpt_*``).
+  the window peaks, the noise and the job's two strongest peaks, compares each
+  preamble with the threshold and with the leakage of those peaks, and pushes
+  reports into the report queue (``rpt_*``).
 - Ring. Frames enter on ``ring_clk``, cross into ``clk``, pass the top's node
   and each tile's node, and return to ``ring_out`` on ``ring_clk``.
 
@@ -282,7 +283,8 @@ the stream begins. When ``chain_ready`` is low at the cycle the summed
 stream would start, that job's search is skipped and it gives no report.
 
 After bin 1,023 the search settles the window of bin 0, forms T Ns by shift
-and add over 16 cycles, and then compares one preamble a cycle.
+and add over 16 cycles, and then compares one preamble a cycle with the
+threshold and the leakage mask.
 
 Occasions
 ---------
@@ -777,8 +779,8 @@ Per job, on S(b), b = 0 to 1,023:
 - The strongest window of v has the largest peak, with ties going to the lower
   z. Its peak offset is the reported delay in bins and its z the reported kind.
 - The noise sum Ns is the sum of S(b) over the noise bins and Nc their count.
-- Preamble v (v < W) is detected when 16 E_v Nc > T Ns, with T the threshold.
-  Nc = 0 does not detect.
+- Preamble v (v < W) is detected when 16 E_v Nc > T Ns, with T the threshold,
+  and the leakage mask (below) does not mask it. Nc = 0 does not detect.
 - Reports of a job leave in ascending v, and jobs in issue order.
 
 Shadowing needs the next bin, so the search holds each bin for one cycle,
@@ -793,49 +795,38 @@ and 1,023 is circular.
 The comparison is exact. 16 E_v Nc takes 50 bits and T Ns 58 bits. T Ns is
 the same for every preamble of a job and is built by shift and add, one
 threshold bit a cycle, over the 16 cycles after bin 1,023. The search keeps
-the results of 18 preambles, because w is at most 18 for every table. Noise is
-normalized by its count because Nc ranges from about 16 to 535 bins with du,
-which would otherwise move the threshold by up to 15 dB between roots of one
-list.
+the energy, strongest peak, delay, kind and peak bin of 18 preambles, because
+w is at most 18 for every table. Noise is normalized by its count because Nc
+ranges from about 16 to 535 bins with du, which would otherwise move the
+threshold by up to 15 dB between roots of one list.
 
-Known weakness. Shadowing removes the main-lobe leak of a peak into the edge
-bin of a neighbouring window. It does not remove the sidelobes of the
-zero-padded transform. For a zero-delay preamble with C_v = 15 (u = 344,
-N_CS = 15) the peak lies at bin 1,005.69. Bin 1,005, the last bin of the
-neighbouring window (C_v = 30), is shadowed, but bin 1,004, its
-second-to-last bin, lies 1.69 bins away in the first sidelobe at about
--13 dB, and the first/last-bin rule does not cover it. With a strong signal
-that bin passes the threshold and the neighbour is reported too.
+Shadowing removes the main-lobe leak of a peak into the edge bin of a
+neighbouring window, but not the sidelobes of the zero-padded transform. For
+a zero-delay preamble with C_v = 15 (u = 344, N_CS = 15) the peak lies at bin
+1,005.69. Bin 1,005, the last bin of the neighbouring window (C_v = 30), is
+shadowed, but bin 1,004, its second-to-last bin, lies 1.69 bins away in the
+first sidelobe at about -13 dB. The leakage mask below removes such reports.
 
-The model measures where this begins, with every shift of u = 344 sent alone
-at zero delay on eight beams, five noise seeds a shift, at a receiver
-threshold (``THRESHOLD`` = 122, the 99.9th percentile of the root's
-noise-only statistic over 1,000 occasions). At 5 dB above the threshold all
-75 trials give exactly one report. Raised in steps of 1 dB, the first second
-report comes at 7 dB, in 2 of the 75 trials, and it is the next shift both
-times. Shadowing thus holds up to 7 dB above the threshold, and beyond that
-the weakness stands. The strong-signal test
-``test_adjacent_preamble_strong_signal_single_report`` stays in as a strict
-expected failure. Release 1.0 keeps this rule. Release 1.1 adds the leakage mask below.
-
-Leakage mask (release 1.1)
---------------------------
+Leakage mask
+------------
 
 A preamble sent alone leaks into every window of the profile through the
 sidelobes of the zero-padded transform. The sidelobes fall off with the
 distance from the peak, so a window next to a strong peak takes a bin of about
--12 dB and a window 40 bins away one of about -38 dB. Shadowing removes only
-the main-lobe bin. From about 7 dB above a receiver threshold the nearer
-windows pass the threshold, and a strong signal (20 dB SNR a sample) is
-reported with up to five neighbours. Release 1.1 therefore masks a preamble
-whose peak is no larger than the leakage of a stronger peak at its distance.
+-12 dB and a window 40 bins away one of about -38 dB. With shadowing alone the
+nearer windows pass the threshold from about 7 dB above a receiver threshold,
+and a strong signal (20 dB SNR a sample) is reported with up to five
+neighbours (run record of the leakage mask). The search therefore masks a
+preamble whose peak is no larger than the leakage of a stronger peak at its
+distance.
 
 The mask uses two sources per job, the two largest window peaks M1 and M2,
 each with its bin m and its preamble v. The windows are taken in the order in
 which the search settles them (by last bin, with the window of bin 0 last). A
 window whose peak P is larger than M1 becomes source 1 and source 1 moves to
 source 2, else it replaces source 2 when P is larger than M2. Both sources
-start at 0 in every job. A window settles as before, with shadowing.
+start at 0 in every job. The window peaks are those of the rules above,
+with shadowing.
 
 Preamble v has its strongest window peak P_v at bin p_v (the window's first
 bin plus the reported delay). The noise allowance of the job is
@@ -855,7 +846,11 @@ two keeps the mask free of multipliers.
 P_v, M_j and the bins of the profile are unsigned 32-bit values. A takes 34
 bits (Ns is at most Nc times 2^32), and P_v - A is signed. For a non-negative
 excess the test is equal to P_v - A <= floor((M_j - 1) / 2^k(d)), which needs
-no more than 35 bits.
+no more than 35 bits. The search forms the same test as
+P_v < A + ceil(M_j / 2^k(d)) with a shift and adds, one ``prach_leak_limit``
+for each source, and compares 32-bit values in 16-bit halves. It keeps no
+preamble index with a source. A source in a window of preamble v is never
+larger than P_v, so the strict M_j > P_v excludes it.
 
 .. list-table:: Shift k(d) of the leakage mask
    :header-rows: 1
@@ -908,14 +903,22 @@ lobe can give a neighbour as much as the source, so k(1) = 0. The ratio is
 d = 30 and -57.8 dB at d = 511.
 
 Two sources serve a single preamble at a Doppler shift of a whole number of
-subcarriers, whose energy falls into its main window or one image. Without
-the noise allowance, two trials of the adjacent sweep gave a second report,
-at 7 and 12 dB above the threshold, each a leaked bin raised by noise to
--8.9 and -14.8 dB of the source. With the allowance and a 6 dB margin
-instead, the ``window_edges`` case lost its preamble 1 (delay 14, 6.5 dB
-below preamble 0 and one position from it), which the 3 dB table keeps. Both
-settings were chosen on those trials, so the sweep's first five seeds are not
-held out. Its second set of five seeds was run only with the final rule.
+subcarriers, whose energy falls into its main window or one image.
+
+The model checks the rule on an adjacent sweep. Every shift of u = 344 is sent
+alone at zero delay on eight beams, with five noise seeds a shift, at a
+receiver threshold (``THRESHOLD`` = 122, the 99.9th percentile of the root's
+noise-only statistic over 1,000 occasions). From 5 to 20 dB above the
+threshold, in steps of 1 dB, all 75 trials give exactly one report, and so do
+five further seeds (500 to 504). At 20 dB SNR a sample every shift of the
+root gives exactly one report as well (Model tests). The allowance and the 3 dB margin were
+chosen on the sweep's first five seeds, which are therefore not held out, and
+the further seeds were run only with the final rule. Without the allowance
+two of those trials gave a second report, at 7 and 12 dB above the
+threshold, each a leaked bin raised by noise to -8.9 and -14.8 dB of the
+source. With the allowance and a 6 dB margin instead, the ``window_edges``
+case lost its preamble 1 (delay 14, 6.5 dB below preamble 0 and one position
+from it), which the 3 dB table keeps.
 
 What the mask gives up:
 
@@ -923,12 +926,12 @@ What the mask gives up:
   reported. Next to a zero-delay preamble, one at delay N_CS - 1 of the
   neighbouring shift lies one position (1.22 bins) away. Shadowing can move
   its peak out of its main lobe, so even at equal level it is lost in some
-  trials. The model's figures are in the run record of the mask.
+  trials. The model's figures are in the run record of the leakage mask.
 - A fractional Doppler shift also puts true correlation peaks at +-2du and
   beyond (about -9.5 dB of the peak at half a subcarrier), outside the
   preamble's own windows. They fall into other preambles' windows, are not
   leakage and are not masked, so a strong preamble at such a shift is still
-  reported with several others, as in release 1.0.
+  reported with several others.
 - A preamble whose energy splits between two windows takes both sources, so
   the leakage of a second strong preamble in the job is not masked. A third
   strong preamble is never a source.
@@ -937,8 +940,10 @@ What the mask gives up:
 - A strong preamble of a shift outside the job (v >= W) falls in noise bins
   and is not a source.
 
-The job's search timing is unchanged. The sources are complete when the
-window of bin 0 has settled, before the readout starts.
+The mask adds no cycle to the search. The sources are final once the window
+of bin 0 has settled, and each preamble's limits are formed in a pipeline
+that reads its peak bin six cycles ahead of its compare, so reports leave at
+the cycles given in Sum and search.
 
 
 Memories
@@ -1464,9 +1469,9 @@ utilization                 53.1% of the core (cells, taps, hold cells and
                             SRAMs), routed tile, sign-off run tile-09
 ==========================  ===============================================
 
-Coverage of the top bench is checked in CI from freeze on. The last
-measurement gives 98.96% of lines and 98.13% of branches (``signoff run
---only coverage``, against 90% each).
+Coverage of the top bench is checked in CI from freeze on. At freeze it gave
+98.96% of lines and 98.13% of branches (``signoff run --only coverage``,
+against 90% each).
 
 Verification plan
 =================
@@ -1484,8 +1489,8 @@ The model writes its cases into ``tests/cases/`` (``type_a``, ``type_b``,
 ``window_edges``, ``window_edges_b``, ``beams``, ``noise_only``,
 ``full_scale``, ``adjacent``, ``overrun``, ``no_job``, ``ring_write``,
 ``workload``, ``sets_a``, ``sets_b``, ``tile_rounding``, ``image_windows``,
-``tile_steps``). ``full_scale``
-drives every beam at full scale, so the load and IFFT stage 1 saturate. Its
+``tile_steps`` and the nine leakage cases below). ``full_scale`` drives every
+beam at full scale, so the load and IFFT stage 1 saturate. Its
 second occasion, under a second set (u = 3, N_CS = 15), carries
 ``tile_rounding``'s load-step spectrum on beam 0 and one tone at the edge of
 full scale on each of beams 1 to 7, at bins whose paths take butterfly outputs
@@ -1503,19 +1508,38 @@ that one LSB of any tile's load or output-3 twiddle product moves a report.
 Doppler image, so every entry of the search's preamble store reports an image
 window's delay and kind.
 
+The leakage cases send beams 0 to 3 only, under ``BEAMS`` = 0x0F, mostly at
+20 dB SNR a sample, so that sidelobes pass the threshold in neighbouring
+windows:
+
+- ``leak_type_a`` and ``leak_type_b`` send strong lone preambles whose
+  sidelobes reach main, ±du and +2du windows of their neighbours, and every
+  occasion must give exactly one report.
+- ``mask_keeps`` and ``mask_distance_three`` put a weaker genuine preamble two
+  or three bins from a source and above its bound, and it must be reported.
+  ``mask_distance_two`` puts one below its bound, and it must be masked.
+- ``two_sources`` and ``low_peaks`` have leaks that only the second source
+  masks, in ``low_peaks`` with every peak below 2^16, so that the lower halves
+  decide the compares.
+- ``mask_allowance`` masks a weak preamble only with the full noise
+  allowance, and ``mask_own_image`` splits one preamble between its main and
+  +du windows, the job's two sources, which must not mask it.
+
 The bench (``tb/prach_tb.sv``) replays the cases in eleven runs. Every ring
 read is sent with a nonzero filler in both data bytes, so a node that
 forwards a read's data byte instead of replacing it fails the register
-check. The eleven runs simulate about 1,066 us together, in about 32 s of RTL
-simulation on four threads against the guide of 40 s, and all pass on the RTL
-with ``bench_root_cycles`` = 2,400 (``signoff run --only bench`` on the
-testbench and cases of commit ``2a8c81c``). The top's mutants check catches
-30 of 30 and 19 of 20 in control logic (CI), and the tile's own draw 27 of 30
-and 17 of 20 (run tile-10). Two more draws of each level, rerun with the
-current checks, catch 28 and 28 of 30 in the tile (18 and 17 of 20 in control
-logic) and 29 and 27 of 30 at the top (16 and 17 of 20). Every survivor is
-listed under Known misses. Coverage reaches 99.0% of lines and 98.1% of
-branches (measured before ``image_windows`` and ``tile_steps`` were added).
+check. The eleven runs simulate about 1,181 us together and all pass on the
+RTL with ``bench_root_cycles`` = 2,400 (``signoff run --only bench`` on the
+sources of commit ``bf2ada2``). They took 50 s of RTL simulation, one thread
+a run, which is above the guide of 40 s. The top's mutants check caught
+30 of 30 and 19 of 20 in control logic on the top before the leakage mask
+(CI), and a draw in the search, its preamble store and ``prach_leak_limit``
+catches 29 of 30 and 19 of 20 (run eco1-09). The tile's own draw catches
+27 of 30 and 17 of 20 (run tile-10). Two more draws of each level, rerun with
+the checks of that time, catch 28 and 28 of 30 in the tile (18 and 17 of 20
+in control logic) and 29 and 27 of 30 at the top before the leakage mask (16
+and 17 of 20). Every survivor is listed under Known misses. Coverage reaches
+99.0% of lines and 98.2% of branches (run eco1-13).
 
 .. list-table::
    :header-rows: 1
@@ -1565,9 +1589,14 @@ branches (measured before ``image_windows`` and ``tile_steps`` were added).
        start state, in mid-traffic and at every cycle of a ring frame, and
        ``rst_n`` inside tile 3's load before an exact detection
    * - 9
-     - ``adjacent``, ``adjacent``, ``window_edges``, ``window_edges_b``
+     - ``adjacent``, ``adjacent``, ``window_edges``, ``window_edges_b``,
+       ``leak_type_a``, ``leak_type_b``, ``mask_keeps``, ``two_sources``,
+       ``mask_distance_two``, ``mask_allowance``, ``low_peaks``,
+       ``mask_distance_three``, ``mask_own_image``
      - one report for each preamble sent, counted from what was sent, with
-       zero-delay peaks kept in their own main windows
+       zero-delay peaks kept in their own main windows, sidelobe leaks of
+       strong preambles masked, and weaker genuine preambles kept or masked
+       by their distance from the leakage bound
    * - 10
      - ``workload``, ``workload``
      - back-to-back roots of one occasion with every beam. It prints
@@ -1585,8 +1614,8 @@ Model tests
 -----------
 
 ``tests/test_model.py`` holds the model's tests. The last run
-(``python3 -m pytest -q tests/test_model.py``) gave 46 passes and one
-expected failure:
+(``python3 -m pytest -q tests/test_model.py`` at commit ``bf2ada2``) gave
+59 passes:
 
 - ``test_root_spectrum_is_dft_of_sequence``, the root spectrum against a
   direct DFT for u = 1, 28, 129, 300 and 710, and the tests of the phase
@@ -1604,14 +1633,14 @@ expected failure:
   alarms on u = 415 and u = 439 at one threshold
 - ``test_adjacent_preamble_near_threshold_single_report``, every shift of
   u = 344 alone at zero delay, 5 dB above the receiver threshold of 122, one
-  report each in all 75 trials (passes)
-- ``test_adjacent_preamble_report_onset``, the excess over that threshold at
-  which a second report first appears, 7 dB, in 2 of 75 trials and for the
-  next shift both times (passes)
-- ``test_adjacent_preamble_strong_signal_single_report``, the same root at a
-  strong signal, a strict expected failure (Window generator and search)
-- ``test_case_files_replay_through_model``, every case against its expected
-  reports
+  report each in all 75 trials
+- ``test_adjacent_preamble_single_report_up_to_20_db``, the same trials from
+  5 to 20 dB above that threshold in steps of 1 dB, one report each, on the
+  first five seeds and on the seeds 500 to 504 (Leakage mask)
+- ``test_adjacent_preamble_strong_signal_single_report``, every shift of the
+  same root alone at 20 dB SNR a sample, one report each
+- ``test_case_files_replay_through_model``, every one of the 26 cases against
+  its expected reports
 - the bin positions and the occasion rules (masked beams, a repeated beam,
   a busy buffer)
 - the occasion spacing of the spectrum port: four occasions of 64 jobs
@@ -1765,31 +1794,27 @@ second list, so the testbench's known misses are kept here.
        ``square_valid`` a reset value of 1, and the stray profile write that
        follows a reset is overwritten by stage 5 before any readout. No
        test was added, since only a bench of the tile alone could see them.
-   * - adjacent preambles, strong signal
-     - Release 1.0: from 7 dB above a receiver-set threshold the first
-       sidelobe of a zero-delay peak, in the neighbour window's
-       second-to-last bin, gives a second report (2 of 75 trials at 7 dB).
-       Strict xfail ``test_adjacent_preamble_strong_signal_single_report``.
-       Release 1.1's leakage mask removes it, and the test is an ordinary one
-       in the patched copy.
-   * - release 1.1 draw: mutants 13 and 101
-     - Patched copy, drawn in the search, its store and ``prach_leak_limit``:
+   * - leakage mask draw: mutants 13 and 101
+     - Drawn in the search, its preamble store and ``prach_leak_limit``:
        26 of 30 (mutant 21 by a hung bench) and 17 of 20 caught with the
-       bench of runs eco1-07 and eco1-08. Mutants 1,
-       15, 16, 90 and 102 are now caught by ``low_peaks``,
-       ``mask_distance_three`` and ``mask_own_image``, each of which failed
-       the bench with its mutant applied by hand. Mutant 13 widens the first
-       shift step of ``u_second_limit`` to offset 1023 only, a peak one bin
-       below the second source. That peak is the last bin of its window and
-       the source the first bin of the next, and a last bin is never taken
-       below a larger successor, so the source is never the stronger. Mutant
-       101 holds ``cur_zone`` at 1 around the commit, and the window generator
-       raises ``bin_last`` only together with ``bin_zone``.
+       bench of runs eco1-07 and eco1-08. Mutants 1, 15, 16, 90 and 102 are
+       now caught by ``low_peaks``, ``mask_distance_three`` and
+       ``mask_own_image``, each of which failed the bench with its mutant
+       applied by hand. That leaves 29 of 30 and 19 of 20 (run eco1-09).
+       Mutant 13 widens the first shift step of ``u_second_limit`` to offset
+       1023 only, a peak one bin below the second source. That peak is the
+       last bin of its window and the source the first bin of the next, and
+       a last bin is never taken below a larger successor, so the source is
+       never the stronger. Mutant 101 holds ``cur_zone`` at 1 around the
+       commit, and the window generator raises ``bin_last`` only together
+       with ``bin_zone``.
    * - leakage mask, exact ties
-     - Patched copy: a source replaced on equal peaks (``>=``) and
-       ``M >> k`` in place of ``(M - 1) >> k`` change a decision only where
-       two 32-bit values are exactly equal, which no case sets up. Both passed
-       the bench as hand-made mutants.
+     - A source replaced on equal peaks (``>=``) and floor(M / 2^k) in place
+       of floor((M - 1) / 2^k) change a decision only where two 32-bit values
+       are exactly equal, which no case sets up. Both passed the bench as
+       hand-made mutants before ``mask_distance_two`` and
+       ``mask_allowance`` were added, and were not run again (run record of
+       the leakage mask).
    * - leakage mask, fractional Doppler
      - A strong preamble at half a subcarrier of Doppler shift also puts true
        correlation peaks into other preambles' windows, which the mask does
