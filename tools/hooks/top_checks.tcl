@@ -18,5 +18,6 @@ switch $::env(FLOW_STAGE) {
   cts { check_run -allow $top_late_allowed {clocked timed placement} }
   global_route { check_run -allow $top_late_allowed {clocked timed placement} }
   detail_route { check_run -allow [concat $top_late_allowed DRT-9890] {clocked timed placement routed route_violations} }
+  clock_branches { check_run -allow $top_late_allowed {clocked timed} }
   default { check_run -allow $top_allowed {clocked timed placement} }
 }
