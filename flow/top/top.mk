@@ -12,7 +12,7 @@ TOP_TILE_LIB = $(if $(wildcard $(TILE_LIB)),$(TILE_LIB),none)
 TOP_STAGE_ENV = FLOW_BUILD=$(TOP_BUILD) FLOW_SDC=constraints/prach_top_func.sdc TILE_VIEWS=$(TILE_VIEWS) TILE_LIB=$(TILE_LIB)
 TOP_STAGE_SCRIPTS = flow/top/setup.tcl constraints/prach_top_func.sdc
 
-.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-detail-route top-gds top-signoff top-route-picture top-early top-pictures top-bumps
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-detail-route top-gds top-signoff top-route-picture top-early top-pictures top-bumps top-clock-branches
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -86,3 +86,9 @@ top-pictures: $(TOP_BUILD)/place.odb
 	  $(TOP_PICTURE) flow/top/picture.tcl
 	TILE_VIEWS=$(TILE_VIEWS) PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE_PNG=$(TOP_BUILD)/place.png \
 	  $(TOP_PICTURE) flow/top/picture.tcl
+
+# Clock arrival at each tile's clk pin and at the top's registers by branch, on the routed top.
+top-clock-branches: $(TOP_BUILD)/detail_route.odb
+	$(TOP_STAGE_ENV) FLOW_STAGE=clock_branches $(TOP_PNR) flow/top/clock_branches.tcl > $(TOP_BUILD)/clock_branches.log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/clock_branches.log; exit 1)
+	cat $(TOP_BUILD)/clock_branches.rpt
