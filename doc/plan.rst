@@ -1077,11 +1077,29 @@ Top clock tree
 One tree from ``clk`` drives the top's registers and the eight tile ``clk``
 pins in the central channel. The tree builder takes each tile pin as a sink
 with the insertion delay of the tile's timing view (``max_clock_tree_path``,
-266 to 283 ps at SS), so it reaches the tile pins at 325 to 337 ps and the
-top's registers at 582 to 640 ps at SS (200 to 213 and 332 to 365 ps at FF,
-run top-08). The tiles' registers then sit at about 591 to 620 ps, inside the
-top's range, and the flat timing measures the skew across both levels.
+278 to 351 ps at SS over the input slew), so it reaches the tile pins at 300
+to 309 ps and the top's registers at 548 to 622 ps at SS (180 to 189 and
+320 to 355 ps at FF, run top-18). The tiles' registers then sit at about 556
+to 595 ps, inside the top's range, and the flat timing measures the skew
+across both levels (69.3 ps at SS, 40.1 ps at FF).
 
+Two changes follow the tree:
+
+- The two buffer copies of the root list load the committed list with no
+  logic between them. Their gates are moved one level above the committed
+  list's gate, so the three gated sets part one buffer above their gates and
+  the copies are clocked a buffer ahead. Otherwise the tree hangs the gates on
+  leaves that part far up the trunk, and nearly every copy bit needs a hold
+  cell.
+- ``count_factor`` in the search holds the job's noise count through the
+  readout, and each bit feeds the five partial products of the noise count
+  multiply. Its 11 flops get a small buffer of their own, fed from one level
+  above their leaf, so they launch about 25 ps early while staying inside
+  the top's range of arrivals.
+
+A trunk built by hand for the tile pins (a root in the central channel and a
+tap under each pair of tiles) reached the pins at 424 ps at SS, 115 ps later
+than the tree builder, and was not kept (record of the release 1.3 top).
 
 Timing plan
 ===========
@@ -1293,7 +1311,9 @@ At the top, a shift hop between flops on two leaves of the clock tree sees the
 tree's variation from the branch where they part, and the top's tree is long
 because it is balanced to the tiles' insertion. Once the tree is built, each
 top segment of a chain keeps its flops and both ends and is threaded again
-leaf by leaf. On the routed top 7,686 of 8,324 hops stay within one leaf, and
+leaf by leaf. The next leaf is the one that shares the deepest branch of the
+tree with the last, and of those the nearest, so a hop between leaves sees
+as little of the tree's variation as the segment allows. On the routed top 7,686 of 8,324 hops stay within one leaf, and
 the top's hold cells fell from 7,163 to 2,344 (runs top-06 and top-07).
 The tile's chains are threaded again after its own tree in the same way,
 each keeping its first and last flop, so the tile's ports and the chain order
