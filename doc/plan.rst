@@ -1799,21 +1799,33 @@ second list, so the testbench's known misses are kept here.
        counter, which every stage start sets to 0 before use. A rerun of the
        draw with the new checks catches 27 of 30 and 17 of 20.
    * - release 1.2 tile draw (tile-17): mutants 11, 27, 90, 93, 102, 115
-     - 28 of 30 and 16 of 20 in control logic caught. None changes an
-       output at ``prach_top``'s ports. Mutant 11 keeps ``in_frame`` of the
-       ring node set after byte 3, which the idle cycle after every frame
-       clears. Mutant 27 leaves ``east_root_first`` out of reset, and a stale
-       value meets ``root_valid`` low. Mutant 90 drops the reset term of the
-       ring byte gate, so the byte registers keep idle data through reset,
-       which no valid byte reads. Mutant 93 never raises ``unity_index``, so
-       every butterfly goes through the multipliers, whose product by one
-       equals the unity path's result for all 2^19 inputs (*Review of the
-       tile's power recovery* in the design review); it changes power only.
-       Mutant 102 writes the spectrum buffer's word at every sample, and the
-       last write of each word is the complete one. Mutant 115 gives
-       ``square_valid`` a reset value of 1, and the stray profile write that
-       follows a reset is overwritten by stage 5 before any readout. No
-       test was added, since only a bench of the tile alone could see them.
+     - 28 of 30 and 16 of 20 in control logic caught by the top's bench.
+       None changes an output at ``prach_top``'s ports. A bench of the tile
+       alone (``tb/prach_tile_tb.sv``, an extra bench of the tile's sign-off)
+       now drives ring bytes without a frame start, a reset in the cycle of a
+       root start and a dropped byte held through a reset, and checks the
+       tile's east edge against the frame rule and the reset values. It
+       catches mutant 11 (``in_frame`` kept after byte 3, so a lone byte
+       leaves the tile), 27 (``east_root_first`` out of reset) and 90 (the
+       ring byte gate without its reset term, so the east data keeps a byte
+       from before the reset). Each failed that bench with the mutant applied
+       by hand. Sign-off counts an extra bench outside the release bars
+       only, so a release draw still lists them. Three stay survivors.
+       Mutant 93 never raises ``unity_index``, so every butterfly goes
+       through the multipliers, whose product by one equals the unity path's
+       result for all 2^19 inputs (*Review of the tile's power recovery* in
+       the design review); it changes power only. Mutant 102 writes the
+       spectrum buffer's word at every sample, and the last write of each
+       word is the complete one. Mutant 115 gives ``square_valid`` a reset
+       value of 1, and the stray profile write that follows a reset is
+       overwritten by stage 5 before any readout. A check of each intent (the
+       unity flag follows every butterfly whose twiddles are exactly one, two
+       writes of a spectrum buffer at least three cycles apart, no profile
+       write between a reset and the next job) failed with its mutant, but
+       it reads inside the tile or at its SRAM pins. Sign-off refuses a bench
+       that binds into the design, and it simulates a mutant on the
+       flattened design, where such a check cannot stand. The tile's
+       ring-and-reset bench uses resets of 8 cycles, not the top's minimum.
    * - leakage mask draw: mutants 13 and 101
      - Drawn in the search, its preamble store and ``prach_leak_limit``:
        26 of 30 (mutant 21 by a hung bench) and 17 of 20 caught with the
@@ -1825,9 +1837,20 @@ second list, so the testbench's known misses are kept here.
        1023 only, a peak one bin below the second source. That peak is the
        last bin of its window and the source the first bin of the next, and
        a last bin is never taken below a larger successor, so the source is
-       never the stronger. Mutant 101 holds ``cur_zone`` at 1 around the
-       commit, and the window generator raises ``bin_last`` only together
-       with ``bin_zone``.
+       never the stronger. A sweep of ``prach_leak_limit`` alone over every
+       offset fails with the change made to the module, but the drawn
+       mutant, in the second limit alone, passes it, and no run reaches
+       offset 1023. Mutant 101 holds ``cur_zone`` at 1 around the commit,
+       and the window generator raises ``bin_last`` only together with
+       ``bin_zone`` and ``bin_valid``, so the mutant changes no signal. The
+       top's own draw of release 1.3 no longer draws either.
+   * - top draw of release 1.3: mutant 24
+     - Drawn in the whole top with the tiles' RTL: 29 of 30 and 20 of 20
+       caught (one by a hung run). Mutant 24 removes the lower saturation of
+       ``prach_fft_scale`` in the unity path of tile 1's output 3. The scale
+       takes a 19-bit sum, so the rounded value is at least
+       (-2^18 + 2) >> 2 = -65,536 and the branch below it is never taken. No
+       test can fail it.
    * - leakage mask, exact ties
      - A source replaced on equal peaks (``>=``) and floor(M / 2^k) in place
        of floor((M - 1) / 2^k) change a decision only where two 32-bit values

@@ -68,6 +68,15 @@ ports = ["west_scan_in*", "east_scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement; the RTL ties east_scan_out low"
 
+# TILE ALONE
+# Ring frames, resets and a job start at the tile's own ports, which the top's bench cannot reach
+# in every tile: a byte without a frame start, a reset in the cycle of a root start, and the ring
+# byte registers in reset. Sign-off counts it for mutants and coverage outside the release bars.
+[[extra_bench]]
+top = "prach_tile_tb"
+files = ["tb/prach_tile_tb.sv"]
+plusargs = ["+test=tile"]
+
 # POWER RECOVERY OF RELEASE 1.2
 # Logic power at TT on the workload, the tile's power less its macros, 15% below release 1.1's 6.141 mW
 # (32.164 less 26.022 mW, run tile-15).
