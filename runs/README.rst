@@ -53,7 +53,7 @@ tile-15  prach_tile  release run at 7da14a8, SIGNOFF PASS   +27.1   0       +5.5
 eco1-09  prach_top   release run at 7da14a8, SIGNOFF PASS   +16.4   0       +6.5    0           0           as eco1-08, mutants 29 of 30, 19 of 20  `release_1_1.rst`_
 t12a     prach_tile  routed, --only power,slack             +34.9   0       +4.2    0           n/a         5.482 mW logic, 962 HB cells            `power_1_2_trials.rst`_
 t12b     prach_tile  routed, --only power,slack             +35.4   0       +5.1    0           n/a         5.364 mW logic, 909 HB cells            `power_1_2_trials.rst`_
-tile-16  prach_tile  whole run, three-attempt RTL, FAIL    +35.1   0       +6.3    0           0           5.285 mW logic, goal 5.220 missed       `power_1_2_trials.rst`_
+tile-16  prach_tile  whole run, three-attempt RTL, FAIL     +35.1   0       +6.3    0           0           5.285 mW logic, goal 5.220 missed       `power_1_2_trials.rst`_
 t12d     prach_tile  twiddle hold, bank gates, FAIL         +25.6   0       -0.9    0           n/a         5.117 mW logic, 1,042 HB cells          `power_1_2_trials.rst`_
 t12f     prach_tile  as t12d, SRAM-pin hold uncertainty     +27.0   0       +10.3   0           n/a         5.123 mW logic, 1,184 HB cells          `power_1_2_trials.rst`_
 t12g     prach_tile  as t12f, a twiddle gate per output     +18.6   0       +7.1    0           n/a         5.171 mW logic, dropped                 `power_1_2_trials.rst`_
@@ -65,10 +65,18 @@ eco1-11  prach_top   ECO placed at density 0.70             +8.0    0       +6.4
 eco1-12  prach_top   whole run of eco1-11, SIGNOFF PASS     +8.0    0       +6.4    0           0           257.87 mW, flat skew 81.6 ps at SS      `top_1_2.rst`_
 tile-18  prach_tile  release run at c124eac, SIGNOFF PASS   +32.1   0       +10.5   0           0           5.145 mW logic, as tile-17              `release_1_2.rst`_
 eco1-13  prach_top   release run at c124eac, SIGNOFF PASS   +8.0    0       +6.4    0           0           257.87 mW, flat skew 81.6 ps at SS      `release_1_2.rst`_
+top-14   prach_top   rolled-in RTL, committed flow          -18.5   -32.2   +10.1   n/a         not run     32,270 cells, 1,612 hold cells          `top_1_3.rst`_
+top-15   prach_top   copies on one leaf, scan by branch     -31.6   -141    +8.9    n/a         not run     1,480 hold cells                        `top_1_3.rst`_
+top-16   prach_top   copies' gates one level up             -0.4    -0.4    +13.2   n/a         not run     557 hold cells, sign-off +21.5 ps       `top_1_3.rst`_
+top-17   prach_top   as top-16, count one level up          +16.7   0       +14.5   n/a         not run     549 hold cells, top spread 93.2 ps      `top_1_3.rst`_
+top-18   prach_top   as top-16, count on its own buffer     +27.4   0       +14.3   0           0           529 hold cells, sign-off +28.1 ps       `top_1_3.rst`_
+top-19   prach_top   hand-built trunk to tiles, stopped     n/a     n/a     n/a     not routed  not routed  tile pins at 424 ps at SS               `top_1_3.rst`_
+top-20   prach_top   as top-18, five data-flow bands        +1.8    0       +11.1   n/a         not run     653 hold cells, top spread 116.7 ps     `top_1_3.rst`_
 =======  ==========  =====================================  ======  ======  ======  ==========  ==========  ======================================  =========================
 
 .. _power_1_2_trials.rst: power_1_2_trials.rst
 .. _top_1_2.rst: top_1_2.rst
+.. _top_1_3.rst: top_1_3.rst
 .. _tile_01_outline.rst: tile_01_outline.rst
 .. _tile_03_placed.rst: tile_03_placed.rst
 .. _tile_04_faults.rst: tile_04_faults.rst
