@@ -298,8 +298,19 @@ module prach_search
     end
   end
 
+  // The registers start from any state, so the check waits for the first reset.
+  logic checking;
+
+  initial checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && !clear && source_pending) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !rst && !clear && source_pending) begin
       assert (!commit_valid) else $error("commit during a pending source update");
     end
   end

@@ -17,31 +17,16 @@ prach_tile,timed_endpoints,17808
 prach_tile,wire_length_um,187105
 prach_top,bench_cycles,26907
 prach_top,bench_root_cycles,2400
-prach_top,cell_area_um2,5105.81
+prach_top,cell_area_um2,5556.04
 prach_top,core_area_um2,205937
 prach_top,die_area_um2,209279
 prach_top,excepted_endpoints,328
 prach_top,exceptions,14
-prach_top,hold_slack_ns,0.011499
+prach_top,hold_slack_ns,0.013619
 prach_top,max_delays_ns,0.941
 prach_top,period_ns,0.941
-prach_top,power_mw,264.422
-prach_top,setup_slack_ns,0.029948
-prach_top,synth_cells,24229
-prach_top,timed_endpoints,35690
-prach_top,wire_length_um,206540
-prach_top_eco1,bench_cycles,26907
-prach_top_eco1,bench_root_cycles,2400
-prach_top_eco1,cell_area_um2,5863.8
-prach_top_eco1,core_area_um2,205937
-prach_top_eco1,die_area_um2,209279
-prach_top_eco1,excepted_endpoints,328
-prach_top_eco1,exceptions,14
-prach_top_eco1,hold_slack_ns,0.006407
-prach_top_eco1,max_delays_ns,0.941
-prach_top_eco1,period_ns,0.941
-prach_top_eco1,power_mw,257.868
-prach_top_eco1,setup_slack_ns,0.007968
-prach_top_eco1,synth_cells,26907
-prach_top_eco1,timed_endpoints,38556
-prach_top_eco1,wire_length_um,287177
+prach_top,power_mw,257.351
+prach_top,setup_slack_ns,0.02805
+prach_top,synth_cells,26907
+prach_top,timed_endpoints,38466
+prach_top,wire_length_um,236125
