@@ -413,3 +413,82 @@ written, during the load and in stages 1 to 4, and the alignment of the
 twiddle gate's enable with the product gate and the butterfly's sum gate.
 A mutant of either new enable that changes only data which is never written
 or used changes no output, and stays a survivor if drawn.
+
+
+Review of the release 1.3 top
+=============================
+
+The top of release 1.3 is built from the RTL that holds the leakage mask,
+with two moves of clock pins after the tree and a new scan order between
+leaves (*Top clock tree* and *Scan* in the plan), and the search's one
+assertion now waits for the first reset. The review read both changes and
+the plan's sections on the search and the top's clock, queried the routed
+top of the first release run (top-21, whose layout top-22 repeats) for the
+worst paths through the moved pins, and compared the top's synthesis
+before and after the assertion change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 25 20 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - 1
+     - The assertion changed the synthesized logic.
+     - none
+     - The flag feeds only the assertion, and the top's netlist is the same
+       byte for byte before and after.
+     - ``cmp`` of the two synthesized netlists
+     - no fault
+   * - 2
+     - A reset of the core alone in the middle of a job lets a commit meet a
+       pending source update.
+     - none
+     - The search and the window generator share the core reset, no bin is
+       labelled again before a new job, windows are at least 18 bins long
+       and the last commit follows bin 1023's by 3 cycles.
+     - bench, resets run; tile gate simulation (22 runs)
+     - no fault shown
+   * - 3
+     - The release record gave the reset coming back from the last tile as
+       the reason the assertion fired. It fired in the resets run's random
+       start, before any reset.
+     - low
+     - The record names the real cause. The commit message stays wrong.
+     - gate simulation log of tile-19
+     - fixed in the record
+   * - 4
+     - The moved clock pins break hold or setup on paths out of the copies or
+       into the noise count's products.
+     - none
+     - Worst at sign-off: +15.6 ps hold at FF from the copies into the
+       scheduler, +39.6 ps setup at SS into ``partial[3]``.
+     - sign-off timing of top-21 and top-22
+     - no fault shown
+   * - 5
+     - The clock tree stage takes the parent of a leaf without checking that
+       its driver does not invert. Eleven leaves are driven by inverters, and
+       a rebuild that put a moved pin under one would clock it on the other
+       edge without an error.
+     - medium (latent)
+     - Not fixed in this release, since the released layout has no moved pin
+       under an inverting leaf. Listed in the record of the top.
+     - not covered by a test
+     - open
+   * - 6
+     - The record of the top did not name the control layout for the copies'
+       move, nor its cost in flow setup.
+     - low
+     - The record now names it and gives the 35 ps.
+     - record review
+     - fixed in the record
+
+Found sound: only clock pins, one tap buffer and scan inputs within a
+segment are reconnected, each segment keeps its flops and both ends, and
+after the first reset the assertion checks what it checked before. The RTL
+comment gives the reason ahead of the action, which was left as released.
+

@@ -10,16 +10,17 @@ two clocks, two resets and one supply pair to it, and connects four
 interfaces: the spectrum input and the report output on ``clk``, the
 register ring on ``ring_clk``, and scan.
 
-This is release 1.1 (commit ``7da14a8``). It adds the search's leakage mask
-(*quinebaug-prach detector specification*, Leakage mask (release 1.1)) as a
-functional ECO on the routed top of release 1.0 (commit ``e3c375d``). The
-tile and its views, and the top's pins, pin order, outline and bump plan, are
-those of release 1.0, so the chip's floorplan and wiring stay as they are.
-The tile and the ECO's top were signed off whole under the release bars in
-runs tile-15 and eco1-09, from one ``make signoff`` of a clean checkout
-(``runs/``, release 1.1 record). What changed for the chip is under Release
-1.1 below; the rest of these notes holds for both releases, with release
-1.1's figures where they moved.
+This is release 1.3 (commit ``60ece21``). The top is built again as
+one design from RTL that holds the search with its leakage mask
+(*quinebaug-prach detector specification*, Leakage mask), which release 1.1
+had added as an ECO on release 1.0's routed top. Function is release 1.1's.
+The tile is release 1.2's, and its GDS, LEF and Liberty views are unchanged.
+The top's pins, pin order, outline and bump plan are unchanged, so the
+chip's floorplan and wiring stay as they are. The tile and the top were
+signed off whole under the release bars in runs tile-20 and top-22, from
+one ``make signoff`` of a clean checkout (``runs/``, release 1.3 record).
+What changed for the chip is under Release 1.3 below; the rest of these
+notes holds for every release, with the latest figures where they moved.
 
 Release 1.0's figures, against its earlier sign-off runs tile-10 and top-09
 (same RTL, with the tile's scan chains threaded again by clock leaf after the
@@ -37,6 +38,44 @@ hold slack at FF         +11.6 ps    +5.5 ps     +11.0 ps    +11.5 ps
 
 With eight tiles the block holds 243,734 cells (252,052 before).
 
+Release 1.3
+===========
+
+- Function and ports. Nothing changes at the block's ports: reports, ring
+  and scan behave as in release 1.1 and 1.2.
+- Layout. Pins, pin order, outline, the bump plan and the tile are
+  unchanged. The tile's GDS, LEF and three Liberty views have the same
+  sha256 as release 1.2's. The top's netlist and GDS are new: its column is
+  placed, clocked and routed again as one design. Scan chains 0 to 7 now
+  hold 5,062 to 5,068 flops (table below), chain 8 still 268.
+- Timing views. The top's Liberty views, netlist, SPEF and resolved SDC are
+  new and must replace release 1.2's, and the chip clocks its interface
+  registers at the new mean insertion.
+- Power. The block takes 257.4 mW at TT on the workload (257.9 mW before).
+  The SRAM figures are estimates, as before.
+
+======================================  ================  ================  ==========
+figure                                  release 1.2       release 1.3       runs
+======================================  ================  ================  ==========
+top cells, routed                       34,985            31,281            eco1-13, top-22
+top hold cells                          2,634             529               eco1-13, top-22
+setup slack at SS (sign-off)            +8.0 ps           +28.1 ps          eco1-13, top-22
+hold slack at FF (sign-off)             +6.4 ps           +13.6 ps          eco1-13, top-22
+skew across both levels, SS and FF      81.6, 55.5 ps     69.3, 40.1 ps     flat
+mean ``clk`` insertion, SS, TT, FF      605.9, 442.1,     547.1, 407.1,     views
+                                        348.4 ps          324.6 ps
+mean ``ring_clk`` insertion, SS, TT,    125.4, 86.1,      182.1, 126.6,     views
+FF                                      64.3 ps           95.0 ps
+power at TT, in all                     257.9 mW          257.4 mW          eco1-13, top-22
+static drop at the top, VDD and VSS     1.20%, 1.07%      0.95%, 0.97%      eco1-13, top-22
+======================================  ================  ================  ==========
+
+The budgets' reference registers are now ``u_detector.pending[23]`` on
+``clk`` and ``u_rx_fifo.g_word[2].word[12]`` on ``ring_clk``, the registers
+whose arrival lies nearest each new mean. The ``ring_clk`` tree is about
+57 ps deeper at SS than in release 1.2, which the 1.6 ns ring budget
+absorbs.
+
 Release 1.2
 ===========
 
@@ -48,7 +87,7 @@ Release 1.2
   footprint and pins are too. Its GDS and netlist are new, with 3,968
   registers and 58 clock gates in place of 3,647 and 42. Each of the
   block's scan chains 0 to 7 now holds 496 flops in every tile and 4,975 to
-  5,321 in all (table below).
+  5,321 in all (eco1-13).
 - Timing views. Both levels' Liberty views, netlists, SPEF and resolved SDC
   are new and must replace release 1.1's. The tile's timing arcs change with
   its new gated branches, and its mean clock insertion is 258.9, 181.8 and
@@ -207,36 +246,37 @@ is assumed to be driven like the other inputs, by a BUFx4_ASAP7_75t_R.
 
 One tree from ``clk`` runs along the central channel. It drives the top's
 registers and the eight tile ``clk`` pins, and is balanced to the tiles'
-insertion (266 to 283 ps at SS and 150 to 156 ps at FF, from the tile's
-timing views of tile-08). Arrival times from the block's pin in release 1.1,
-in ps:
+insertion (``max_clock_tree_path`` of 278 to 351 ps at SS over the input
+slew, from the tile's timing views). Arrival times from the block's pin in
+release 1.3, in ps:
 
 ==================================================  ================  ================  ================
 figure                                              SS                FF                run
 ==================================================  ================  ================  ================
-tile ``clk`` pins                                   408.8 to 435.4    229.9 to 242.7    eco1-09
-top registers on ``clk``                            665.1 to 745.0    369.1 to 409.0    eco1-09
-registers of both levels on ``clk``                 655.6 to 747.6    361.3 to 412.7    eco1-09, flat
-skew across both levels (limit 100 ps)              91.9              51.4              eco1-09, flat
-top registers on ``ring_clk``                       152.0 to 169.2    73.4 to 83.4      eco1-09
-mean insertion at the ``clk`` registers             670.7             380.4             eco1-09, views
-mean insertion at the ``ring_clk`` registers        124.8             63.7              eco1-09, views
+tile ``clk`` pins                                   299.5 to 309.3    180.1 to 189.1    top-22
+top registers on ``clk``                            547.6 to 621.7    320.3 to 355.2    top-22
+registers of both levels on ``clk``                 550.1 to 619.4    314.9 to 354.9    top-22, flat
+skew across both levels (limit 100 ps)              69.3              40.1              top-22, flat
+top registers on ``ring_clk``                       191.0 to 200.4    98.6 to 101.9     top-22
+mean insertion at the ``clk`` registers             547.1             324.6             top-22, views
+mean insertion at the ``ring_clk`` registers        182.1             95.0              top-22, views
 ==================================================  ================  ================  ================
 
-The first five rows come from the routed top's own extraction, the last two
-from the views' clock reports of the package
+The first five rows come from the routed top's own extraction, the flat rows
+from sign-off's extraction of both levels, and the last two from the views'
+clock reports of the package
 (``prach_top/prach_top_{slow,typical,fast}.clock.rpt``), which also name the
 budgets' reference register and give the early and late arrival at each tile
-pin. At TT the mean insertion is 486.7 ps on ``clk`` and 85.6 ps on
-``ring_clk``. The skew across both levels leaves 8.1 ps of the 100 ps limit at
-SS. In release 1.0 it left 4.7 ps, after the top's tree came out 120 ps deeper
-than in top-09 (``runs/``, release 1.0 record), and the ECO's column trunk
-was brought back to release 1.0's latest register (``runs/``, ECO record).
+pin. At TT the mean insertion is 407.1 ps on ``clk`` and 126.6 ps on
+``ring_clk``. The skew across both levels leaves 30.7 ps of the 100 ps limit
+at SS. The root list's two buffer copies are clocked a buffer ahead of the
+rest of the top, and are its earliest registers (*quinebaug-prach detector
+specification*, Top clock tree).
 
 The I/O budgets count from the mean arrival of each clock at the block's
 port registers, not from its pin. The chip therefore clocks its interface
-registers at the block's pin time plus that mean insertion (670.7 ps at SS
-on ``clk`` in release 1.1, 668.3 ps in release 1.0). A chip register clocked later than the
+registers at the block's pin time plus that mean insertion (547.1 ps at SS
+on ``clk`` in release 1.3, 605.9 ps in release 1.2). A chip register clocked later than the
 mean takes the difference out of its budget below. One clocked earlier needs
 at least the difference as minimum delay on its path, because the block's
 minimum delays are 0. Skew inside the block, across both levels, needs nothing from the
@@ -420,14 +460,14 @@ chain crosses between the clocks.
 =======  ============  ===============================================  ===================  ======
 chain    clock         route                                            length (flops)       run
 =======  ============  ===============================================  ===================  ======
-0 to 7   ``clk``       ``scan_in[k]``, tiles 0 to 7 (496 flops each),   4,975 to 5,321       eco1-13
+0 to 7   ``clk``       ``scan_in[k]``, tiles 0 to 7 (496 flops each),   5,062 to 5,068       top-22
                        top band, ``scan_out[k]``
-8        ``ring_clk``  ``scan_in[8]``, top ``ring_clk`` flops,          268                  eco1-13
+8        ``ring_clk``  ``scan_in[8]``, top ``ring_clk`` flops,          268                  top-22
                        ``scan_out[8]``
 =======  ============  ===============================================  ===================  ======
 
 Shift runs with ``scan_en`` at 1 and both clocks at 100 MHz, so the longest
-chain loads in 5,321 cycles (53.2 us). ``scan_en`` is also the test enable
+chain loads in 5,068 cycles (50.7 us). ``scan_en`` is also the test enable
 of all clock gates, which opens them in shift. Capture runs with
 ``scan_en`` at 0 at or below the functional rate, which the ``func``
 timing covers. Inside the block ``scan_en`` reaches the tiles through a
@@ -558,9 +598,11 @@ them. The netlists and
 SPEF files come from each level's whole sign-off run (tile-13 and top-12 for
 release 1.0), and the views, reports and resolved SDC from the routed levels
 beside them. The release package holds 44 files. For release 1.1, ``make
-handoff`` (``make eco-handoff`` at the release commit) builds the same
-package into ``build/handoff_eco1/`` from the ECO's routed top and its whole
-run (eco1-09), with the tile's files as in release 1.0.
+eco-handoff`` at its commit builds the same package into
+``build/handoff_eco1/`` from the ECO's routed top, and so does ``make
+handoff`` at release 1.2's commit. Release 1.3's ``make handoff`` builds it
+into ``build/handoff/`` again, from the top's own whole run (top-22) and the
+tile's (tile-20), 45 files with ``SHA256SUMS``.
 The top's netlist instantiates ``prach_tile``, so flat timing reads both
 folders.
 

@@ -1066,10 +1066,15 @@ channels of 12 um, the 12 um channel to the top column, a 24 um column and
 of top cells (16,000 at the tile's cell size), about 30% of its area, and
 leaves room for the buses to tiles 0 and 7.
 
-The routed top (run top-11) holds 29,062 cells in its column and channel rows,
-1,522 of them HB hold cells, over 15,696 um² of rows. Detailed routing on M2
-to M7 left no violation, and signals use M7 for 9,766 of 206,540 um of wire,
-mostly over the tiles.
+The routed top of release 1.3 (run top-22) holds 31,281 cells in its column
+and channel rows, 529 of them hold cells, over 15,696 um² of rows. The
+column west of the tiles is 53.0% full after hold repair, with taps and hold
+cells and without fill (``make column-density``). Detailed routing on M2 to
+M7 left no violation. The column holds three bands by the data flow, each a
+placement region: the configuration, scheduler and root generator beside
+tile 0's spectrum and root ports and the spectrum pins, the ring interface
+at the ring pins, and the search, its leakage limits, the window generator
+and the report queue beside tile 7's sum port and the report pins.
 
 Top clock tree
 ~~~~~~~~~~~~~~
@@ -1324,7 +1329,8 @@ tile) and chain 8 held 268, which the scan shift simulation of the routed top
 shows (``make top-scan-shift``). Release 1.2's tile holds 496 flops in each
 chain, and the routed top of its release run has chains 0 to 7 of 4,975 to
 5,321 flops, since the top's bands were threaded again on the rebuilt top
-(run eco1-13).
+(run eco1-13). The top of release 1.3 has chains 0 to 7 of 5,062 to 5,068
+flops (run top-22).
 
 
 Clock gating

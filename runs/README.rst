@@ -72,11 +72,16 @@ top-17   prach_top   as top-16, count one level up          +16.7   0       +14.
 top-18   prach_top   as top-16, count on its own buffer     +27.4   0       +14.3   0           0           529 hold cells, sign-off +28.1 ps       `top_1_3.rst`_
 top-19   prach_top   hand-built trunk to tiles, stopped     n/a     n/a     n/a     not routed  not routed  tile pins at 424 ps at SS               `top_1_3.rst`_
 top-20   prach_top   as top-18, five data-flow bands        +1.8    0       +11.1   n/a         not run     653 hold cells, top spread 116.7 ps     `top_1_3.rst`_
+tile-19  prach_tile  release run at d20229f, FAIL           +32.1   0       +10.5   0           0           gate simulation: search assertion       `release_1_3.rst`_
+top-21   prach_top   release run at d20229f, FAIL           +28.1   0       +13.6   0           0           levels and record, rest passed          `release_1_3.rst`_
+tile-20  prach_tile  release run at 60ece21, SIGNOFF PASS   +32.1   0       +10.5   0           0           5.145 mW logic, views as tile-18        `release_1_3.rst`_
+top-22   prach_top   release run at 60ece21, SIGNOFF PASS   +28.1   0       +13.6   0           0           257.35 mW, flat skew 69.3 ps at SS      `release_1_3.rst`_
 =======  ==========  =====================================  ======  ======  ======  ==========  ==========  ======================================  =========================
 
 .. _power_1_2_trials.rst: power_1_2_trials.rst
 .. _top_1_2.rst: top_1_2.rst
 .. _top_1_3.rst: top_1_3.rst
+.. _release_1_3.rst: release_1_3.rst
 .. _tile_01_outline.rst: tile_01_outline.rst
 .. _tile_03_placed.rst: tile_03_placed.rst
 .. _tile_04_faults.rst: tile_04_faults.rst

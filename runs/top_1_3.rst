@@ -74,7 +74,7 @@ The scan order by clock leaf took the next leaf by nearest centre, so a hop
 between leaves often crossed from one branch of the tree to another. Such
 hops took 597 hold cells (top-14). The next leaf is now the one that shares
 the deepest branch with the last, and of those the nearest. The hops then
-took 198 cells.
+took 198 cells (top-15).
 
 The noise count
 ---------------
@@ -231,7 +231,18 @@ top-19   planned trunk to the tiles              stopped    n/a      n/a    n/a 
 top-20   as top-18, five bands by data flow      +1.8       +11.1    653    116.7        0.535
 =======  ======================================  =========  =======  =====  ===========  =======
 
-A layout with the copies' gates left where the tree put them and the scan
-hops by branch gave +34.2 ps, 1,295 hold cells and 62.9 ps. Sign-off's
-slack runs: top-16 +21.5 ps setup and +12.3 ps hold, top-18 +28.1 and
-+13.6 ps.
+A control layout with the copies' gates left where the tree put them and
+the scan hops by branch (top-15b, not in the run table) gave +34.2 ps,
+1,295 hold cells and 62.9 ps. Against it, moving the copies' gates cost
+about 35 ps of flow setup (top-16), on the noise count products, which the
+count's own buffer won back (top-18). Sign-off's slack runs: top-16 +21.5 ps
+setup and +12.3 ps hold, top-18 +28.1 and +13.6 ps.
+
+The scan hops between leaves took 198 cells in top-15 and 197 in top-18.
+
+``parent_net`` in the clock tree stage takes the input net of the driver of
+a leaf without checking that the driver does not invert. Eleven leaves of
+top-18 are driven by inverters, though none of the moved pins sits under one.
+A rebuild that put the committed list's gate or ``count_factor`` under such a
+leaf would clock the moved pins on the other edge without an error. This is
+left for the next change of the top's flow.
