@@ -1,5 +1,9 @@
 # CLOCK
-create_clock -name clk -period 941 [get_ports clk]
+# Sign-off of the 1.0625 GHz grade sets core_period to 941 before reading this file.
+if {![info exists core_period]} {
+  set core_period 800
+}
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -21,14 +25,15 @@ set_load 4 [all_outputs]
 
 # BUS PORTS
 # Every bus and scan bit goes from the east output register of one tile to the west input register of the
-# next. Outputs leave 941 - 28 - 560 = 353 ps inside the tile, inputs 941 - 28 - 500 = 413 ps, and the
-# 147 ps between covers tile-to-tile skew and the wire of the U-turn. Outputs hold 60 ps after the clock,
-# which covers the skew between two abutted tiles for hold, so inputs may change at the edge.
+# next. At 800 ps, outputs leave 800 - 28 - 470 = 302 ps inside the tile, inputs 800 - 28 - 450 = 322 ps,
+# and the 148 ps between covers tile-to-tile skew and the wire of the U-turn. The budgets stay absolute,
+# so the 941 ps grade has 141 ps more on each side. Outputs hold 60 ps after the clock, which covers the
+# skew between two abutted tiles for hold, so inputs may change at the edge.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set bus_inputs [get_ports {west_spec_* west_root_* west_sum_* west_ring_* west_rst_n west_tile_id* west_scan_in*}]
 set bus_outputs [get_ports {east_*}]
-set_input_delay {*}$outside -max 500 $bus_inputs
+set_input_delay {*}$outside -max 450 $bus_inputs
 set_input_delay {*}$outside -min 0 $bus_inputs
-set_output_delay {*}$outside -max 560 $bus_outputs
+set_output_delay {*}$outside -max 470 $bus_outputs
 set_output_delay {*}$outside -min -60 $bus_outputs

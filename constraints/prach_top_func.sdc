@@ -1,5 +1,8 @@
 # CLOCKS
-set core_period 941
+# Sign-off of the 1.0625 GHz grade sets core_period to 941 before reading this file.
+if {![info exists core_period]} {
+  set core_period 800
+}
 set ring_period 4000
 
 create_clock -name clk -period $core_period [get_ports clk]

@@ -1,7 +1,9 @@
 # CLOCKS
 # Both clocks shift at 100 MHz from their own pins and stay unrelated.
 set shift_period 10000
-set core_period 941
+if {![info exists core_period]} {
+  set core_period 800
+}
 
 create_clock -name clk -period $shift_period [get_ports clk]
 create_clock -name ring_clk -period $shift_period [get_ports ring_clk]

@@ -3,6 +3,8 @@ design = "designs/prach_tile.json"
 
 [vars]
 build = "build/prach_tile"
+# The SDC reads core_period; -D core_period=941 times the 1.0625 GHz grade.
+core_period = "800"
 
 [files]
 synth = "$build/1_synth.v"
@@ -14,14 +16,14 @@ gds = "$build/prach_tile.gds"
 [[timing.port]]
 name = "west_*"
 modes = ["func"]
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.450]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "east_*"
 modes = ["func"]
-output_ns = [-0.060, 0.560]
+output_ns = [-0.060, 0.470]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
@@ -56,6 +58,7 @@ model = ["sim/models/fakeram7_256x32.v"]
 [[mode]]
 name = "func"
 sdc = ["constraints/prach_tile_func.sdc"]
+vars = { core_period = "$core_period" }
 
 [[mode]]
 name = "shift"
@@ -77,10 +80,18 @@ top = "prach_tile_tb"
 files = ["tb/prach_tile_tb.sv"]
 plusargs = ["+test=tile"]
 
-# POWER RECOVERY OF RELEASE 1.2
-# Logic power at TT on the workload, the tile's power less its macros, 15% below release 1.1's 6.141 mW
-# (32.164 less 26.022 mW, run tile-15).
+# GOALS OF RELEASE 2.0
+# The 1.25 GHz grade: an 800 ps clock, hold kept at release 1.3's margin, and no more energy per cycle
+# than release 1.3's logic (5.145 mW at 941 ps, run tile-20, is 6.052 mW at 800 ps).
+[[goal]]
+figure = "period_ns"
+max = 0.800
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0065
+
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
-max = 5.220
+max = 6.052

@@ -4,6 +4,8 @@ design = "design.json"
 [vars]
 tile = "build/prach_tile"
 tile_report = "build/signoff/prach_tile/report.json"
+# The SDC reads core_period; -D core_period=941 times the 1.0625 GHz grade.
+core_period = "800"
 
 [files]
 synth = "build/prach_top/synth.v"
@@ -36,10 +38,12 @@ model = ["sim/models/fakeram7_256x32.v"]
 [[mode]]
 name = "func"
 sdc = ["constraints/prach_top_func.sdc"]
+vars = { core_period = "$core_period" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/prach_top_shift.sdc"]
+vars = { core_period = "$core_period" }
 
 # SCAN
 [[inserted]]
@@ -71,26 +75,17 @@ reason = "FIFO words, selected by the read pointer only after the write pointer 
 committed = "signoff/prach_top.bumps.toml"
 built = "build/prach_top/bumps.toml"
 
-# GOALS OF RELEASE 1.3
-# Release 1.2's top (run eco1-13) signed off at +8.0 ps setup and +6.4 ps hold; this top is to
-# regain margin, and nothing else may come out worse than release 1.2's: its synthesis had 26,907
-# cells, its block power at TT was 257.9 mW and its static drop 1.2009%.
+# GOALS OF RELEASE 2.0
+# The 1.25 GHz grade: an 800 ps clock, hold kept at release 1.3's margin, and no more energy per cycle
+# than release 1.3 (257.4 mW at 941 ps, run top-22, is 302.8 mW at 800 ps).
 [[goal]]
-figure = "setup_slack_ns"
-min = 0.025
+figure = "period_ns"
+max = 0.800
 
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.0065
 
 [[goal]]
-figure = "synth_cells"
-max = 26907
-
-[[goal]]
 figure = "power_mw"
-max = 257.9
-
-[[goal]]
-figure = "ir_drop_pct"
-max = 1.201
+max = 302.8
