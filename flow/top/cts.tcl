@@ -7,14 +7,34 @@ set block [ord::get_db_block]
 # top's registers are balanced against the tiles' registers and not against their pins.
 clock_tree_synthesis -max_skew 30 -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
-# The net that feeds the driver of a clock net, one tree level up.
+# The net one level up the tree that carries the same edge as NET. Where a driver inverts, the climb
+# goes on to the next inverter, so that a clock pin moved there keeps its phase. A driver that is
+# neither a buffer nor an inverter stops the stage.
 proc parent_net {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[[$iterm getInst] findITerm A] getNet]
+  set inverted 0
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "clock net [$net getName] has no driver cell"
+    }
+    set master [[$driver getMaster] getName]
+    set output [lindex [get_lib_pins -quiet */$master/Y] 0]
+    set function [expr {$output eq "" ? "" : [get_property $output function]}]
+    if {$function eq "!A"} {
+      set inverted [expr {!$inverted}]
+    } elseif {$function ne "A"} {
+      error "clock net [$net getName] is driven by [$driver getName] ($master), neither a buffer nor an inverter"
+    }
+    set net [[$driver findITerm A] getNet]
+    if {!$inverted} {
+      return $net
     }
   }
-  error "clock net [$net getName] has no driver"
 }
 
 proc move_clock_pin {pin net} {
