@@ -49,6 +49,13 @@ proc open_corner_stage {name} {
   set_wire_rc -clock -layer M5
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
   set_dont_use $::dont_use_cells
+  read_tool_settings
+}
+
+# The router's own settings of the stage. Reading the SDC sets the platform's wire values again and
+# drops the extraction rules that these settings give at global route, so that stage reads them again
+# after each SDC read.
+proc read_tool_settings {} {
   if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
     uplevel #0 [list source $::env(FLOW_TOOL_SETTINGS)]
   }
