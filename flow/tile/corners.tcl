@@ -81,15 +81,47 @@ proc repair_hold {margin} {
   unset_clock_uncertainty -hold $sram_clocks
 }
 
-# Clock arrival at a pin, midway between early and late, in ps.
-proc clock_arrival {pin corner} {
+# Clock arrival at a pin in ps, midway between early and late, or one of them.
+proc clock_arrival {pin corner {side mean}} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   set head "(clk ^) r "
   set at [string first $head $text]
   if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
     error "no clock arrival at [get_full_name $pin] in the $corner corner"
   }
-  expr {($early + $late) / 2}
+  switch $side {
+    early { return $early }
+    late { return $late }
+    mean { expr {($early + $late) / 2} }
+    default { error "clock arrival side $side is not early, late or mean" }
+  }
+}
+
+# Sign-off times the outputs' min delay against the reference register's early clock arrival, while
+# the router takes its late arrival less reconvergence credit and pads the ports for hold that sign-off
+# does not need ("Output port hold" in the record of release 1.2's power trials). For the repairs, each
+# output's min delay is moved by that difference at the fast corner, before setup repair, which pads
+# hold too. It keeps its reference pin, since a min delay on the ideal clock beside a max delay on the
+# reference pin stops the run. The SDC must be read again before timing is reported.
+proc output_hold_on_early_reference {} {
+  if {![info exists ::outside] || ![dict exists $::outside -reference_pin]} {
+    error "the SDC's port delays have no reference pin, so output hold can't be taken as sign-off takes it"
+  }
+  set reference [dict get $::outside -reference_pin]
+  set early [clock_arrival $reference fast early]
+  set late [clock_arrival $reference fast late]
+  foreach port [all_outputs] {
+    with_output_to_variable text [list report_checks -corner fast -path_delay min -to $port -format full_clock -digits 3]
+    if {![regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+output external delay} $text -> external]} {
+      error "no min output delay at [get_full_name $port]"
+    }
+    # The credit is left out of the report where it is zero.
+    set credit 0.0
+    regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> credit
+    set_output_delay {*}$::outside -min [expr {$late + $credit - $early - $external}] $port
+  }
+  puts [format "output hold of %d ports taken against the reference's early arrival, %.1f ps (late %.1f ps)" \
+    [llength [all_outputs]] $early $late]
 }
 
 # Registers that drive an SRAM's inputs or take its outputs, through up to two gates. Buffers and

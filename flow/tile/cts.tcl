@@ -109,6 +109,7 @@ estimate_parasitics -placement
 report_sram_skew 4_1_cts.pre_repair
 
 # TIMING REPAIR
+output_hold_on_early_reference
 repair_timing -setup -setup_margin $setup_margin
 set before [llength [$block getInsts]]
 set hold_cells_before [hold_cell_count]
@@ -129,6 +130,10 @@ check_placement -verbose
 check_macros
 check_supplies
 
+# CONSTRAINTS FOR THE REPORTS
+read_constraints
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
 report_corner_stage 4_1_cts
 report_sram_skew 4_1_cts
 save_stage 4_1_cts

@@ -23,6 +23,7 @@ read_tool_settings
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_corner_stage 5_1_grt.before_repair none
+output_hold_on_early_reference
 global_route -start_incremental
 # Setup keeps the tree stage's margin on routed wires, since the gated branches move there (the twiddle
 # registers' branch ended 45 ps after the products' branches).
@@ -42,6 +43,11 @@ check_supplies
 
 # No antenna repair: the ASAP7 technology LEF holds no antenna rules.
 
+# CONSTRAINTS FOR THE REPORTS
+estimate_parasitics -global_routing
+read_constraints
+read_tool_settings
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_corner_stage 5_1_grt none
 report_sram_skew 5_1_grt
