@@ -8,9 +8,9 @@ module prach_fft_butterfly (
   input  logic             capture_b,      // set B returns data this cycle
   input  logic [3:0][33:0] a_rd,
   input  logic [3:0][33:0] b_rd,
-  input  logic [2:0]       stage,          // tag of the rotation cycle
+  input  logic [2:0]       stage,          // tag of the rotation cycle, 3 cycles after issue
   input  logic [7:0]       butterfly,
-  input  logic             unity_next,     // twiddles of the sums being formed are exactly one
+  input  logic             unity_next,     // twiddles of the sums being formed (5 cycles after issue) are exactly one
   output logic [3:0][37:0] sum,            // {I[18:0], Q[18:0]} for q = 0..3
   output logic [3:1][37:0] unity_sum       // outputs 1 to 3 when their twiddle is one
 );
@@ -78,7 +78,8 @@ module prach_fft_butterfly (
     end
   end
 
-  // RADIX-4 SUMS
+  // FIRST-LEVEL SUMS
+  // The radix-4 sums take two adds in series, so the pair sums and differences are registered between them.
   logic signed [16:0] x_i [4];
   logic signed [16:0] x_q [4];
   logic signed [17:0] u_i, u_q, v_i, v_q, w_i, w_q, d_i, d_q;
@@ -90,15 +91,18 @@ module prach_fft_butterfly (
     end
   end
 
-  assign u_i = 18'(x_i[0]) + 18'(x_i[2]);
-  assign u_q = 18'(x_q[0]) + 18'(x_q[2]);
-  assign v_i = 18'(x_i[0]) - 18'(x_i[2]);
-  assign v_q = 18'(x_q[0]) - 18'(x_q[2]);
-  assign w_i = 18'(x_i[1]) + 18'(x_i[3]);
-  assign w_q = 18'(x_q[1]) + 18'(x_q[3]);
-  assign d_i = 18'(x_i[1]) - 18'(x_i[3]);
-  assign d_q = 18'(x_q[1]) - 18'(x_q[3]);
+  always_ff @(posedge data_clk) begin
+    u_i <= 18'(x_i[0]) + 18'(x_i[2]);
+    u_q <= 18'(x_q[0]) + 18'(x_q[2]);
+    v_i <= 18'(x_i[0]) - 18'(x_i[2]);
+    v_q <= 18'(x_q[0]) - 18'(x_q[2]);
+    w_i <= 18'(x_i[1]) + 18'(x_i[3]);
+    w_q <= 18'(x_q[1]) + 18'(x_q[3]);
+    d_i <= 18'(x_i[1]) - 18'(x_i[3]);
+    d_q <= 18'(x_q[1]) - 18'(x_q[3]);
+  end
 
+  // RADIX-4 SUMS
   logic [3:1][37:0] twiddled;
 
   assign twiddled[1] = {19'(v_i) - 19'(d_q), 19'(v_q) + 19'(d_i)};

@@ -31,11 +31,14 @@ module prach_fft_scale (
     end
   endfunction
 
+  // Two more stages match the three of the twiddle multipliers.
   logic [33:0] scaled;
+  logic [33:0] delayed;
 
   always_ff @(posedge data_clk) begin
-    scaled <= {round_saturate(sum[37:19]), round_saturate(sum[18:0])};
-    result <= scaled;
+    scaled  <= {round_saturate(sum[37:19]), round_saturate(sum[18:0])};
+    delayed <= scaled;
+    result  <= delayed;
   end
 
 endmodule

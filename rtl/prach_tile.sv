@@ -245,8 +245,6 @@ module prach_tile (
   logic                   fft_active;
   logic                   capture_a;
   logic                   capture_b;
-  logic [2:0]             twiddle_stage;
-  logic [7:0]             twiddle_butterfly;
   logic [2:0]             rotate_stage;
   logic [7:0]             rotate_butterfly;
   logic                   power_valid;
@@ -280,8 +278,6 @@ module prach_tile (
     .active            (fft_active),
     .capture_a         (capture_a),
     .capture_b         (capture_b),
-    .twiddle_stage     (twiddle_stage),
-    .twiddle_butterfly (twiddle_butterfly),
     .rotate_stage      (rotate_stage),
     .rotate_butterfly  (rotate_butterfly),
     .power_valid       (power_valid),
@@ -343,8 +339,8 @@ module prach_tile (
     .rst        (rst),
     .scan_en    (scan_en),
     .active     (fft_active),
-    .stage      (twiddle_stage),
-    .butterfly  (twiddle_butterfly),
+    .stage      (rotate_stage),
+    .butterfly  (rotate_butterfly),
     .twiddle    (twiddle),
     .unity_next (twiddle_unity_next),
     .unity      (twiddle_unity)
