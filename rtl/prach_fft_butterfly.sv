@@ -8,9 +8,9 @@ module prach_fft_butterfly (
   input  logic             capture_b,      // set B returns data this cycle
   input  logic [3:0][33:0] a_rd,
   input  logic [3:0][33:0] b_rd,
-  input  logic [2:0]       stage,          // tag of the rotation cycle, 3 cycles after issue
+  input  logic [2:0]       stage,          // tag of the cycle in which the banks return data
   input  logic [7:0]       butterfly,
-  input  logic             unity_next,     // twiddles of the sums being formed (5 cycles after issue) are exactly one
+  input  logic             unity_next,     // twiddles of the sums being formed are exactly one
   output logic [3:0][37:0] sum,            // {I[18:0], Q[18:0]} for q = 0..3
   output logic [3:1][37:0] unity_sum       // outputs 1 to 3 when their twiddle is one
 );
@@ -46,14 +46,13 @@ module prach_fft_butterfly (
   end
 
   // ELEMENT ROTATION
-  // Element j sits in bank (rotation + j) mod 4 in every stage.
+  // Element j sits in bank (rotation + j) mod 4 in every stage. The rotation, the pad and the set are
+  // registered beside the read data, so the selection in front of the first adds starts from registers.
   logic             data_clk;
   logic [1:0]       rotation;
   logic             pad;
+  logic             set_a;
   logic [3:0][33:0] element;
-
-  assign rotation = butterfly[1:0] + butterfly[3:2] + butterfly[5:4] + butterfly[7:6];
-  assign pad = (stage == 3'd1) & (butterfly >= FIRST_PAD);
 
   prach_clock_gate u_data_gate (
     .clk         (clk),
@@ -63,17 +62,23 @@ module prach_fft_butterfly (
   );
 
   always_ff @(posedge data_clk) begin
+    rotation <= butterfly[1:0] + butterfly[3:2] + butterfly[5:4] + butterfly[7:6];
+    pad      <= (stage == 3'd1) & (butterfly >= FIRST_PAD);
+    set_a    <= stage[0];
+  end
+
+  always_comb begin
     for (int j = 0; j < 4; j++) begin
       logic [1:0] bank;
       bank = rotation + 2'(j);
       if ((j == 3) && pad) begin
-        element[j] <= '0;
+        element[j] = '0;
       end
-      else if (stage[0]) begin
-        element[j] <= a_data[bank];
+      else if (set_a) begin
+        element[j] = a_data[bank];
       end
       else begin
-        element[j] <= b_data[bank];
+        element[j] = b_data[bank];
       end
     end
   end

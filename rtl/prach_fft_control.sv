@@ -18,9 +18,9 @@ module prach_fft_control (
   output logic             active,
   output logic             capture_a,      // set A returns data (2 cycles after issue)
   output logic             capture_b,
-  output logic [2:0]       rotate_stage,   // 3 cycles after issue, also the twiddle table's tag
-  output logic [7:0]       rotate_butterfly,
-  output logic             power_valid,    // last stage results (9 cycles after issue)
+  output logic [2:0]       data_stage,     // 2 cycles after issue, for the rotation and the twiddle table
+  output logic [7:0]       data_butterfly,
+  output logic             power_valid,    // last stage results (8 cycles after issue)
   output logic [7:0]       power_butterfly,
 
   // bank ports of sets A and B
@@ -34,7 +34,7 @@ module prach_fft_control (
 );
 
   localparam logic [2:0] LAST_STAGE = 3'd5;
-  localparam logic [3:0] DRAIN_CYCLES = 4'd8;  // one less than the idle cycles between stages
+  localparam logic [2:0] DRAIN_CYCLES = 3'd7;  // one less than the idle cycles between stages
   localparam logic [7:0] FIRST_PAD = 8'd71;    // stage 1 butterflies from here read index 839 and up as zero
 
   // Bank address of element j of a butterfly: the butterfly number with
@@ -57,13 +57,13 @@ module prach_fft_control (
   endfunction
 
   // SEQUENCER
-  // A butterfly's writes reach the banks 10 cycles after its issue, so the
-  // next stage waits 9 idle cycles and never reads an element still in flight.
+  // A butterfly's writes reach the banks 9 cycles after its issue, so the
+  // next stage waits 8 idle cycles and never reads an element still in flight.
   logic       running;
   logic       draining;
   logic [2:0] stage;
   logic [7:0] butterfly;
-  logic [3:0] drain_count;
+  logic [2:0] drain_count;
   logic       issue;
 
   assign issue = running & ~draining;
@@ -74,7 +74,7 @@ module prach_fft_control (
       draining    <= 1'b0;
       stage       <= 3'd1;
       butterfly   <= 8'd0;
-      drain_count <= 4'd0;
+      drain_count <= 3'd0;
     end
     else if (start) begin
       running     <= 1'b1;
@@ -83,7 +83,7 @@ module prach_fft_control (
       butterfly   <= 8'd0;
     end
     else if (draining) begin
-      drain_count <= drain_count + 4'd1;
+      drain_count <= drain_count + 3'd1;
       if (drain_count == DRAIN_CYCLES) begin
         draining <= 1'b0;
       end
@@ -97,7 +97,7 @@ module prach_fft_control (
         else begin
           stage       <= stage + 3'd1;
           draining    <= 1'b1;
-          drain_count <= 4'd0;
+          drain_count <= 3'd0;
         end
       end
     end
@@ -105,9 +105,9 @@ module prach_fft_control (
 
   // TAG PIPELINE
   logic            tag_clk;
-  logic [9:1]      tag_valid;
-  logic [9:1][2:0] tag_stage;
-  logic [9:1][7:0] tag_butterfly;
+  logic [8:1]      tag_valid;
+  logic [8:1][2:0] tag_stage;
+  logic [8:1][7:0] tag_butterfly;
 
   assign active = running | (|tag_valid);
 
@@ -123,21 +123,21 @@ module prach_fft_control (
       tag_valid <= '0;
     end
     else begin
-      tag_valid <= {tag_valid[8:1], issue};
+      tag_valid <= {tag_valid[7:1], issue};
     end
   end
 
   always_ff @(posedge tag_clk) begin
-    tag_stage     <= {tag_stage[8:1], stage};
-    tag_butterfly <= {tag_butterfly[8:1], butterfly};
+    tag_stage     <= {tag_stage[7:1], stage};
+    tag_butterfly <= {tag_butterfly[7:1], butterfly};
   end
 
   assign capture_a = tag_valid[2] & tag_stage[2][0];
   assign capture_b = tag_valid[2] & ~tag_stage[2][0];
-  assign rotate_stage = tag_stage[3];
-  assign rotate_butterfly = tag_butterfly[3];
-  assign power_valid = tag_valid[9] & (tag_stage[9] == LAST_STAGE);
-  assign power_butterfly = tag_butterfly[9];
+  assign data_stage = tag_stage[2];
+  assign data_butterfly = tag_butterfly[2];
+  assign power_valid = tag_valid[8] & (tag_stage[8] == LAST_STAGE);
+  assign power_butterfly = tag_butterfly[8];
 
   // READ REQUESTS
   logic             read_set_a;
@@ -165,16 +165,16 @@ module prach_fft_control (
   logic [3:0][7:0]  write_addr;
   logic [3:0][33:0] write_data;
 
-  assign write_valid = tag_valid[9] & (tag_stage[9] != LAST_STAGE);
-  assign write_set_a = write_valid & ~tag_stage[9][0];
-  assign write_set_b = write_valid & tag_stage[9][0];
-  assign write_rotation = rotation(tag_butterfly[9]);
+  assign write_valid = tag_valid[8] & (tag_stage[8] != LAST_STAGE);
+  assign write_set_a = write_valid & ~tag_stage[8][0];
+  assign write_set_b = write_valid & tag_stage[8][0];
+  assign write_rotation = rotation(tag_butterfly[8]);
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       logic [1:0] digit;
       digit = 2'(k) - write_rotation;
-      write_addr[k] = bank_address(tag_stage[9], tag_butterfly[9], digit);
+      write_addr[k] = bank_address(tag_stage[8], tag_butterfly[8], digit);
       write_data[k] = result[digit];
     end
   end

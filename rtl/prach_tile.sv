@@ -245,8 +245,8 @@ module prach_tile (
   logic                   fft_active;
   logic                   capture_a;
   logic                   capture_b;
-  logic [2:0]             rotate_stage;
-  logic [7:0]             rotate_butterfly;
+  logic [2:0]             data_stage;
+  logic [7:0]             data_butterfly;
   logic                   power_valid;
   logic [7:0]             power_butterfly;
   logic [3:0]             a_ce;
@@ -278,8 +278,8 @@ module prach_tile (
     .active            (fft_active),
     .capture_a         (capture_a),
     .capture_b         (capture_b),
-    .rotate_stage      (rotate_stage),
-    .rotate_butterfly  (rotate_butterfly),
+    .data_stage        (data_stage),
+    .data_butterfly    (data_butterfly),
     .power_valid       (power_valid),
     .power_butterfly   (power_butterfly),
     .a_ce          (a_ce),
@@ -327,8 +327,8 @@ module prach_tile (
     .capture_b  (capture_b),
     .a_rd       (a_rd),
     .b_rd       (b_rd),
-    .stage      (rotate_stage),
-    .butterfly  (rotate_butterfly),
+    .stage      (data_stage),
+    .butterfly  (data_butterfly),
     .unity_next (twiddle_unity_next),
     .sum        (butterfly_sum),
     .unity_sum  (unity_sum)
@@ -339,8 +339,8 @@ module prach_tile (
     .rst        (rst),
     .scan_en    (scan_en),
     .active     (fft_active),
-    .stage      (rotate_stage),
-    .butterfly  (rotate_butterfly),
+    .stage      (data_stage),
+    .butterfly  (data_butterfly),
     .twiddle    (twiddle),
     .unity_next (twiddle_unity_next),
     .unity      (twiddle_unity)
