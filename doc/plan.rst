@@ -183,13 +183,13 @@ the cycle in which the macro's port registers hold it, so the macro's clock
 edge ends that cycle. The bound column is binding.
 
 The load writes sample k into set A at cycle k + 8. An IFFT butterfly
-reaches the banks 8 cycles after its issue (port register, SRAM read,
-butterfly adders, two multiplier stages, rounding, write register). The
-butterflies of one stage read results of the whole previous stage, so each
-stage idles 7 cycles after its last issue. A stage thus takes 263 cycles,
-and its first read follows the previous stage's last write. Stage s issues
-its first butterfly at cycle 846 + 263 (s - 1), in the cycle in which the
-last load write or the previous stage's last write is in the port
+reaches the banks 9 cycles after its issue (port register, SRAM read,
+first-level adds, radix-4 sums, three multiplier stages, write register).
+The butterflies of one stage read results of the whole previous stage, so
+each stage idles 8 cycles after its last issue. A stage thus takes 264
+cycles, and its first read follows the previous stage's last write. Stage s
+issues its first butterfly at cycle 846 + 264 (s - 1), in the cycle in which
+the last load write or the previous stage's last write is in the port
 registers.
 
 .. list-table::
@@ -209,20 +209,20 @@ registers.
      - 8 to 846
      -
    * - stage 1, A to B
-     - issue 846 to 1,101, last write 1,109
+     - issue 846 to 1,101, last write 1,110
      -
    * - stage 2, B to A
-     - issue 1,109 to 1,364, last write 1,372
+     - issue 1,110 to 1,365, last write 1,374
      -
    * - stage 3, A to B
-     - issue 1,372 to 1,627, last write 1,635
+     - issue 1,374 to 1,629, last write 1,638
      -
    * - stage 4, B to A
-     - issue 1,635 to 1,890, last write 1,898
+     - issue 1,638 to 1,893, last write 1,902
      -
    * - stage 5, A to profile
-     - issue 1,898 to 2,153, set A reads to 2,154, profile writes 1,907
-       to 2,162
+     - issue 1,902 to 2,157, set A reads to 2,158, profile writes 1,912
+       to 2,167
      - profile written before the readout, set A last read before the
        next load
    * - profile read of bin b
@@ -241,12 +241,12 @@ registers.
      - 2,400
      - at least 2,400
    * - next job's profile writes
-     - from 4,307
+     - from 4,312
      - after this job's last profile read at 3,261
 
-The margins are 76 cycles from the last profile write (2,162) to the first
-profile read (2,238), 254 cycles from the last read of set A (2,154) to the
-next job's first load write (2,408), and 1,046 cycles from the last profile
+The margins are 71 cycles from the last profile write (2,167) to the first
+profile read (2,238), 250 cycles from the last read of set A (2,158) to the
+next job's first load write (2,408), and 1,051 cycles from the last profile
 read to the next job's first profile write. A ``root_first`` during a job
 restarts that tile's load and IFFT. The scheduler spaces jobs so that this
 does not happen.
@@ -1115,7 +1115,9 @@ Timing plan
   port, 1.6 ns on the ring ports and 3.0 ns on scan ports in ``shift``, with
   minimum delays of 0, BUFx4_ASAP7_75t_R drivers and 4 fF loads.
 - SRAM outputs (218 ps typical clock to output) go straight into a register,
-  and SRAM inputs come from registers. Multipliers take two stages.
+  and SRAM inputs come from registers. The twiddle multipliers take three
+  stages (partial products, sum and round, saturate) and the conjugate
+  multiplier two.
 - The sum add and its crossing wire are estimated at about 700 of 941 ps at
   SS (design review). Every other bus crosses the tile as buffered wire in one
   cycle. The ring node and the tile ID increment are the only other logic
@@ -1375,9 +1377,9 @@ functional enables of these gates are:
    * - ``g_twiddle_mult[q].u_mult.u_product_gate``
      - partial products
      - IFFT active and the twiddle is not exactly one
-   * - ``g_twiddle_mult[q].u_mult.u_unity_scale.u_data_gate``
-     - unity path, rounded and saturated sum
-     - IFFT active and a unity sum in either of its two stages
+   * - ``g_twiddle_mult[q].u_mult.u_unity_gate``
+     - unity path, rounded sum
+     - IFFT active and the twiddle is exactly one
    * - ``u_twiddle.u_twiddle_gate``
      - twiddles of outputs 1 to 3 into the multipliers
      - IFFT active and the next twiddle is not exactly one
@@ -1394,12 +1396,14 @@ cycle with ``west_sum_valid`` high, which clocks the addend.
 The twiddle is exactly one (16,384 + 0j in Q1.14) in every butterfly of stage
 5 and in the first butterfly of each block of stages 1 to 4, 341 of the 1,280
 butterflies of a job. A product by one is the sum rounded by 2 bits and
-saturated to 17 bits, which is what ``u_scale`` does to output 0, so those
-sums take a copy of that path. The multiplier's sum and twiddle registers and
-its partial products hold while it runs, because the twiddle registers are
-not loaded when the next twiddle is exactly one. The twiddle table raises ``unity_next`` with the table stage
-and ``unity`` with the twiddle registers, and each multiplier selects the
-unity result two cycles later. The power unit's squarers see zero while
+saturated to 17 bits, which is what ``u_scale`` does to output 0. Those sums
+are rounded in registers of their own and take the rounded product's place in
+the multiplier's second stage, whose saturation they share. The multiplier's
+sum and twiddle registers and its partial products hold while they pass,
+because the twiddle registers are not loaded when the next twiddle is exactly
+one. The twiddle table raises ``unity_next`` with the table stage and
+``unity`` with the twiddle registers, and each multiplier selects the rounded
+unity sum one cycle later. The power unit's squarers see zero while
 ``write_valid`` is low, since the IFFT results change in every stage but only
 the last stage is squared.
 
@@ -1687,7 +1691,7 @@ These run in CI (``make check``) unless marked planned.
   jobs are not covered.
 - A scan shift simulation through the eight chains of the placed tile
   netlist (``make scan-shift``), with the kit's cell models: the pattern
-  must leave each chain after exactly its length (496 flops),
+  must leave each chain after exactly its length (505 or 506 flops),
   inverted where the length is odd. A netlist with one broken link is
   refused (``make scan-shift-refuses``).
 

@@ -3,8 +3,8 @@ module prach_tile_scan_tb;
 
   localparam int CHAINS     = 8;
   localparam int CYCLES     = 800;
-  localparam int MIN_LENGTH = 496;
-  localparam int MAX_LENGTH = 496;
+  localparam int MIN_LENGTH = 505;
+  localparam int MAX_LENGTH = 506;
   localparam int MARKER_AT  = 16;
   localparam logic [7:0] MARKER = 8'b1110_1000;
 
