@@ -1114,6 +1114,13 @@ Timing plan
 - Top I/O delays are 420 ps on the spectrum inputs, 470 ps on the report
   port, 1.6 ns on the ring ports and 3.0 ns on scan ports in ``shift``, with
   minimum delays of 0, BUFx4_ASAP7_75t_R drivers and 4 fF loads.
+- ``rpt_ready`` arrives 470 ps into the cycle, so it only selects between two
+  next states, both formed from registers, at the data inputs of the report
+  queue's output stage (the offered report, a skid entry behind it and their
+  valid bits). No clock gate enable depends on it. The queue holds 14
+  reports in storage and two in that stage, and moves a report into the stage
+  while the skid entry is free, a decision taken from registers. The port
+  behaves cycle for cycle as a single queue of 16 would.
 - SRAM outputs (218 ps typical clock to output) go straight into a register,
   and SRAM inputs come from registers. The twiddle multipliers take three
   stages (partial products, sum and round, saturate) and the conjugate

@@ -15,51 +15,62 @@ module prach_report_queue (
   input  logic        rpt_ready
 );
 
-  localparam int DEPTH = 16;
+  // The 16 entries are 14 in storage and two in the output stage: the offered report (rpt_data) and a
+  // skid entry behind it. The stage takes a report only while its skid entry is free, a decision made
+  // from registers, so rpt_ready reaches nothing but the stage's own flops. The storage then never
+  // holds more than 14, and it holds any report only while the offered one is valid.
+  localparam int STORE_DEPTH = 14;
+  localparam logic [3:0] STORE_LAST = 4'(STORE_DEPTH - 1);
 
-  // OCCUPANCY
-  // A report is dropped when 16 are held at the start of its cycle, even if
-  // one leaves in that cycle, so the drop never waits on rpt_ready.
-  logic [4:0] count;                  // reports held, head included
+  logic        skid_valid;
+  logic [39:0] skid_data;
+
+  // ROUTING
+  // A report is dropped when 16 are held at the start of its cycle, even if one leaves in that cycle,
+  // so the drop never waits on rpt_ready. 16 are held exactly when the storage is full and the skid
+  // entry is taken.
+  logic [3:0] store_count;
   logic [3:0] write_pointer;
-  logic [3:0] read_pointer;           // entry of the head
-  logic       accept;
-  logic       pop;
-  logic [4:0] count_stay;
-  logic [4:0] count_pop;
+  logic [3:0] read_pointer;           // oldest stored report
+  logic       store_empty;
+  logic       direct;
+  logic       store_write;
+  logic       move;
+  logic       fill;
 
-  assign accept     = push && (count != 5'(DEPTH));
-  assign pop        = rpt_valid && rpt_ready;
-  assign dropped    = push && (count == 5'(DEPTH));
-  assign count_stay = count + 5'(accept);
-  assign count_pop  = count_stay - 5'd1;
+  assign store_empty = (store_count == 4'd0);
+  assign dropped     = push && skid_valid && (store_count == 4'(STORE_DEPTH));
+  assign direct      = push && store_empty && !skid_valid;
+  assign store_write = push && !dropped && !direct;
+  assign move        = !store_empty && !skid_valid;
+  assign fill        = direct || move;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      count         <= 5'd0;
+      store_count   <= 4'd0;
       write_pointer <= 4'd0;
       read_pointer  <= 4'd0;
     end else begin
-      count <= pop ? count_pop : count_stay;
-      if (accept) begin
-        write_pointer <= write_pointer + 4'd1;
+      store_count <= store_count + 4'(store_write) - 4'(move);
+      if (store_write) begin
+        write_pointer <= (write_pointer == STORE_LAST) ? 4'd0 : write_pointer + 4'd1;
       end
-      if (pop) begin
-        read_pointer <= read_pointer + 4'd1;
+      if (move) begin
+        read_pointer <= (read_pointer == STORE_LAST) ? 4'd0 : read_pointer + 4'd1;
       end
     end
   end
 
   // STORAGE
-  logic [39:0] entries [DEPTH];
+  logic [39:0] entries [STORE_DEPTH];
 
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+  for (genvar entry = 0; entry < STORE_DEPTH; entry++) begin : g_entry
     logic        entry_clk;
     logic [39:0] report;
 
     prach_clock_gate u_gate (
       .clk         (clk),
-      .enable      (accept && (write_pointer == 4'(entry))),
+      .enable      (store_write && (write_pointer == 4'(entry))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -71,44 +82,57 @@ module prach_report_queue (
     assign entries[entry] = report;
   end
 
-  // HEAD REGISTER
-  // The head loads through its own gate, so rpt_ready reaches only the gate
-  // enable and the few occupancy flops. Its data input depends on registers
-  // alone: the entry after the head while a report is offered, else the
-  // arriving report. It holds its value while the queue is empty.
-  logic        head_clk;
-  logic        head_load;
-  logic [39:0] head_next;
-
-  assign head_load = rst || pop || (!rpt_valid && push);
+  // OUTPUT STAGE
+  logic [39:0] stored;
+  logic [39:0] fill_data;
+  logic        skid_clk;
 
   always_comb begin
-    head_next = entries[read_pointer + 4'd1];
-    if (!rpt_valid || (count == 5'd1)) begin
-      head_next = push ? push_data : rpt_data;
+    stored = entries[0];
+    for (int entry = 1; entry < STORE_DEPTH; entry++) begin
+      if (read_pointer == 4'(entry)) begin
+        stored = entries[entry];
+      end
     end
   end
 
-  prach_clock_gate u_head_gate (
+  assign fill_data = store_empty ? push_data : stored;
+
+  // The skid entry loads on every fill while it is free, and counts only if the offered report stays.
+  prach_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (fill),
     .test_enable (scan_en),
-    .gated_clk   (head_clk)
+    .gated_clk   (skid_clk)
   );
 
-  always_ff @(posedge head_clk) begin
-    if (rst) begin
-      rpt_data <= 40'd0;
-    end else begin
-      rpt_data <= head_next;
-    end
+  always_ff @(posedge skid_clk) begin
+    skid_data <= fill_data;
   end
+
+  // Both outcomes of the cycle are formed from registers, and rpt_ready only picks one of them at the
+  // flops, because it arrives late in the cycle.
+  logic        valid_if_taken;
+  logic        valid_if_kept;
+  logic        skid_if_kept;
+  logic [39:0] data_if_taken;
+  logic [39:0] data_if_kept;
+
+  assign valid_if_taken = fill || skid_valid;
+  assign valid_if_kept  = fill || skid_valid || rpt_valid;
+  assign skid_if_kept   = skid_valid || (fill && rpt_valid);
+  assign data_if_taken  = skid_valid ? skid_data : (fill ? fill_data : rpt_data);
+  assign data_if_kept   = (fill && !rpt_valid) ? fill_data : rpt_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rpt_valid <= 1'b0;
+      rpt_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+      rpt_data   <= 40'd0;
     end else begin
-      rpt_valid <= pop ? ((count != 5'd1) || push) : ((count != 5'd0) || push);
+      rpt_valid  <= rpt_ready ? valid_if_taken : valid_if_kept;
+      skid_valid <= rpt_ready ? 1'b0 : skid_if_kept;
+      rpt_data   <= rpt_ready ? data_if_taken : data_if_kept;
     end
   end
 
