@@ -1088,19 +1088,17 @@ to 309 ps and the top's registers at 548 to 622 ps at SS (180 to 189 and
 to 595 ps, inside the top's range, and the flat timing measures the skew
 across both levels (69.3 ps at SS, 40.1 ps at FF).
 
-Two changes follow the tree:
+One change follows the tree. The two buffer copies of the root list load
+the committed list with no logic between them. Their gates are moved one
+level above the committed list's gate, so the three gated sets part one
+buffer above their gates and the copies are clocked a buffer ahead.
+Otherwise the tree hangs the gates on leaves that part far up the trunk, and
+nearly every copy bit needs a hold cell.
 
-- The two buffer copies of the root list load the committed list with no
-  logic between them. Their gates are moved one level above the committed
-  list's gate, so the three gated sets part one buffer above their gates and
-  the copies are clocked a buffer ahead. Otherwise the tree hangs the gates on
-  leaves that part far up the trunk, and nearly every copy bit needs a hold
-  cell.
-- ``count_factor`` in the search holds the job's noise count through the
-  readout, and each bit feeds the five partial products of the noise count
-  multiply. Its 11 flops get a small buffer of their own, fed from one level
-  above their leaf, so they launch about 25 ps early while staying inside
-  the top's range of arrivals.
+The search's noise count multiply needs no clock of its own. ``count_factor``
+holds the job's noise count through the readout in one copy for each of the
+five partial products, so each bit drives the gates of a single 7 x 11
+product.
 
 A trunk built by hand for the tile pins (a root in the central channel and a
 tap under each pair of tiles) reached the pins at 424 ps at SS, 115 ps later

@@ -473,13 +473,17 @@ module prach_search
   end
 
   // ENERGY TIMES NOISE COUNT
-  logic [10:0] count_factor;   // noise count, settled before the readout
+  // Each partial product takes its own copy of the noise count. A single copy fed all five products
+  // through a chain of buffers and was the longest path of the search.
+  logic [10:0] count_factor [5];   // noise count, settled before the readout
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      count_factor <= '0;
-    end else begin
-      count_factor <= noise_count;
+    for (int chunk = 0; chunk < 5; chunk++) begin
+      if (rst) begin
+        count_factor[chunk] <= '0;
+      end else begin
+        count_factor[chunk] <= noise_count;
+      end
     end
   end
 
@@ -538,7 +542,7 @@ module prach_search
       partial_delay <= fetch_delay;
       partial_kind <= fetch_kind;
       for (int chunk = 0; chunk < 5; chunk++) begin
-        partial[chunk] <= fetch_energy[7*chunk+:7] * count_factor;
+        partial[chunk] <= fetch_energy[7*chunk+:7] * count_factor[chunk];
       end
 
       product_valid <= partial_valid;
@@ -563,7 +567,7 @@ module prach_search
     end else begin
       count_log <= '0;
       for (int bit_index = 1; bit_index < 11; bit_index++) begin
-        if (count_factor[bit_index]) begin
+        if (count_factor[0][bit_index]) begin
           count_log <= 4'(bit_index);
         end
       end

@@ -59,39 +59,6 @@ if {$moved != 2} {
   error "expected the two copy gates of the root list, found $moved"
 }
 
-# NOISE COUNT AHEAD OF ITS PRODUCTS
-# count_factor holds still through the readout, and each bit feeds the five partial products
-# through a fan-out of about 80 gates, the top's longest path. Its flops take a small buffer of their
-# own from one level up the tree in place of their leaf buffer, so they launch about 25 ps earlier at
-# SS. A whole leaf level (45 ps) would make them the earliest registers of both levels and widen the
-# skew.
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match {u_detector.u_search.count_factor*} [$inst getName]]} {
-    lappend flops $inst
-  }
-}
-if {[llength $flops] != 11} {
-  error "expected the 11 count_factor flops, found [llength $flops]"
-}
-set leaf_net [[[lindex $flops 0] findITerm CLK] getNet]
-set tap_net [odb::dbNet_create $block clknet_count_factor]
-$tap_net setSigType CLOCK
-set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] clkbuf_count_factor]
-[$tap findITerm A] connect [parent_net $leaf_net]
-[$tap findITerm Y] connect $tap_net
-set x 0
-set y 0
-foreach flop $flops {
-  move_clock_pin [$flop findITerm CLK] $tap_net
-  set box [$flop getBBox]
-  incr x [$box xMin]
-  incr y [$box yMin]
-}
-$tap setLocation [expr {$x / 11}] [expr {$y / 11}]
-$tap setPlacementStatus PLACED
-global_connect
-
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # CONSTRAINTS AFTER THE TREE
