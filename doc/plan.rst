@@ -800,6 +800,11 @@ w is at most 18 for every table. Noise is normalized by its count because Nc
 ranges from about 16 to 535 bins with du, which would otherwise move the
 threshold by up to 15 dB between roots of one list.
 
+E_v Nc is formed in two stages after the readout has read the store. The
+first multiplies each of five 7-bit chunks of E_v by Nc in radix 8, from
+its own copy of Nc and from 3 Nc, 5 Nc and 7 Nc, which are registered
+beside Nc. The second adds the five products.
+
 Shadowing removes the main-lobe leak of a peak into the edge bin of a
 neighbouring window, but not the sidelobes of the zero-padded transform. For
 a zero-delay preamble with C_v = 15 (u = 344, N_CS = 15) the peak lies at bin

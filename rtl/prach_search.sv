@@ -474,8 +474,12 @@ module prach_search
 
   // ENERGY TIMES NOISE COUNT
   // Each partial product takes its own copy of the noise count. A single copy fed all five products
-  // through a chain of buffers and was the longest path of the search.
+  // through a chain of buffers and was the longest path of the search. Each 7-bit chunk of the energy
+  // takes the count in radix 8, from its odd multiples, which are registered beside it.
   logic [10:0] count_factor [5];   // noise count, settled before the readout
+  logic [13:0] count_times3;
+  logic [13:0] count_times5;
+  logic [13:0] count_times7;
 
   always_ff @(posedge clk) begin
     for (int chunk = 0; chunk < 5; chunk++) begin
@@ -486,6 +490,34 @@ module prach_search
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_times3 <= '0;
+      count_times5 <= '0;
+      count_times7 <= '0;
+    end else begin
+      count_times3 <= 14'({noise_count, 1'b0}) + 14'(noise_count);
+      count_times5 <= 14'({noise_count, 2'b0}) + 14'(noise_count);
+      count_times7 <= 14'({noise_count, 3'b0}) - 14'(noise_count);
+    end
+  end
+
+  // One radix-8 digit of the energy times the count.
+  function automatic logic [13:0] count_multiple(input logic [2:0] digit, input logic [10:0] factor,
+                                                 input logic [13:0] times3, input logic [13:0] times5,
+                                                 input logic [13:0] times7);
+    case (digit)
+      3'd0:    count_multiple = 14'd0;
+      3'd1:    count_multiple = 14'(factor);
+      3'd2:    count_multiple = 14'({factor, 1'b0});
+      3'd3:    count_multiple = times3;
+      3'd4:    count_multiple = 14'({factor, 2'b0});
+      3'd5:    count_multiple = times5;
+      3'd6:    count_multiple = {times3[12:0], 1'b0};
+      default: count_multiple = times7;
+    endcase
+  endfunction
 
   logic        fetch_valid;
   logic [4:0]  fetch_v;
@@ -542,7 +574,9 @@ module prach_search
       partial_delay <= fetch_delay;
       partial_kind <= fetch_kind;
       for (int chunk = 0; chunk < 5; chunk++) begin
-        partial[chunk] <= fetch_energy[7*chunk+:7] * count_factor[chunk];
+        partial[chunk] <= 18'(count_multiple(fetch_energy[7*chunk+:3], count_factor[chunk], count_times3, count_times5, count_times7))
+                          + 18'({count_multiple(fetch_energy[7*chunk+3+:3], count_factor[chunk], count_times3, count_times5, count_times7), 3'd0})
+                          + (fetch_energy[7*chunk+6] ? 18'({count_factor[chunk], 6'd0}) : 18'd0);
       end
 
       product_valid <= partial_valid;
