@@ -800,6 +800,12 @@ w is at most 18 for every table. Noise is normalized by its count because Nc
 ranges from about 16 to 535 bins with du, which would otherwise move the
 threshold by up to 15 dB between roots of one list.
 
+The preamble store is read for each commit and for the readout. Its read
+index is decoded a cycle ahead, from the next commit or readout index, and
+each entry's select is registered in one copy for each group of fields
+(energy, peak, delay and kind), because each entry drives 90 bits into the
+read multiplexer.
+
 E_v Nc is formed in two stages after the readout has read the store. The
 first multiplies each of five 7-bit chunks of E_v by Nc in radix 8, from
 its own copy of Nc and from 3 Nc, 5 Nc and 7 Nc, which are registered

@@ -13,7 +13,7 @@ module prach_det_preamble_store
   input  logic [9:0]  write_delay,
   input  logic [2:0]  write_kind,
   input  logic [9:0]  write_bin,
-  input  logic [4:0]  read_index,
+  input  logic [4:0]  read_index_next,   // entry read in the next cycle
   input  logic [4:0]  read_bin_index,
   output logic [34:0] read_energy,
   output logic [31:0] read_peak,
@@ -80,6 +80,27 @@ module prach_det_preamble_store
     assign peak_bin[entry] = entry_bin;
   end
 
+  // READ SELECT
+  // Each entry drives 90 bits into the read multiplexer. Its select is decoded a cycle ahead and
+  // registered in one copy for each group of fields, so that no select net spans the whole store.
+  logic [MAX_SHIFTS-1:0] select_energy;
+  logic [MAX_SHIFTS-1:0] select_peak;
+  logic [MAX_SHIFTS-1:0] select_other;   // delay and kind
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      select_energy <= MAX_SHIFTS'(1);
+      select_peak <= MAX_SHIFTS'(1);
+      select_other <= MAX_SHIFTS'(1);
+    end else begin
+      for (int entry = 0; entry < MAX_SHIFTS; entry++) begin
+        select_energy[entry] <= (read_index_next == 5'(entry));
+        select_peak[entry] <= (read_index_next == 5'(entry));
+        select_other[entry] <= (read_index_next == 5'(entry));
+      end
+    end
+  end
+
   // READ PORT
   // The peak bin has its own index, so that the leakage mask can read it ahead of the readout.
   always_comb begin
@@ -89,9 +110,13 @@ module prach_det_preamble_store
     read_kind = NO_KIND;
     read_bin = '0;
     for (int entry = 0; entry < MAX_SHIFTS; entry++) begin
-      if (read_index == 5'(entry)) begin
+      if (select_energy[entry]) begin
         read_energy = energy[entry];
+      end
+      if (select_peak[entry]) begin
         read_peak = peak[entry];
+      end
+      if (select_other[entry]) begin
         read_delay = delay[entry];
         read_kind = kind[entry];
       end

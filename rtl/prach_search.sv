@@ -176,6 +176,17 @@ module prach_search
   logic [31:0] commit_peak;
   logic [9:0]  commit_bin;
   logic [9:0]  commit_first_bin;
+  logic [4:0]  commit_v_next;
+
+  always_comb begin
+    commit_v_next = commit_v;
+    if (cur_zone && cur_last && !new_from_zero) begin
+      commit_v_next = cur_v;
+    end
+    if (finish_step == 5'd3) begin
+      commit_v_next = deferred_v;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -196,6 +207,7 @@ module prach_search
       commit_first_bin <= '0;
     end else begin
       commit_valid <= 1'b0;
+      commit_v <= commit_v_next;
 
       if (cur_zone) begin
         window_found <= new_found;
@@ -211,7 +223,6 @@ module prach_search
         end
         if (cur_last && !new_from_zero) begin
           commit_valid <= 1'b1;
-          commit_v <= cur_v;
           commit_kind <= cur_kind;
           commit_peak <= new_peak;
           commit_bin <= new_bin;
@@ -226,7 +237,6 @@ module prach_search
 
       if (finish_step == 5'd3) begin
         commit_valid <= 1'b1;
-        commit_v <= deferred_v;
         commit_kind <= deferred_kind;
         commit_peak <= deferred_peak;
         commit_bin <= deferred_bin;
@@ -332,7 +342,7 @@ module prach_search
   // PREAMBLE STORE
   logic        readout_active;
   logic [4:0]  readout_v;
-  logic [4:0]  read_index;
+  logic [4:0]  read_index_next;   // entry read by the store's main port in the next cycle
   logic [34:0] read_energy;
   logic [31:0] read_peak;
   logic [9:0]  read_delay;
@@ -363,7 +373,6 @@ module prach_search
   logic [2:0]  write_kind;
   logic [9:0]  write_bin;
 
-  assign read_index = readout_active ? readout_v : commit_v;
   assign bin_read_index = mask_active ? mask_v : commit_v;
   assign update_better = (update_peak > update_best) || (update_peak == update_best && update_kind < update_best_kind);
 
@@ -379,7 +388,7 @@ module prach_search
     .write_delay  (write_delay),
     .write_kind   (write_kind),
     .write_bin    (write_bin),
-    .read_index   (read_index),
+    .read_index_next (read_index_next),
     .read_bin_index (bin_read_index),
     .read_energy  (read_energy),
     .read_peak    (read_peak),
@@ -440,21 +449,35 @@ module prach_search
 
   // READOUT
   logic [4:0] readout_limit;
+  logic       readout_active_next;
+  logic [4:0] readout_v_next;
 
   assign readout_limit = 5'(count - 7'd1);
+
+  always_comb begin
+    readout_active_next = readout_active;
+    readout_v_next = readout_v;
+    if (readout_start) begin
+      readout_active_next = (count != 7'd0);
+      readout_v_next = '0;
+    end else if (readout_active) begin
+      readout_active_next = (readout_v != readout_limit);
+      readout_v_next = readout_v + 5'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       readout_active <= 1'b0;
       readout_v <= '0;
-    end else if (readout_start) begin
-      readout_active <= (count != 7'd0);
-      readout_v <= '0;
-    end else if (readout_active) begin
-      readout_active <= (readout_v != readout_limit);
-      readout_v <= readout_v + 5'd1;
+    end else begin
+      readout_active <= readout_active_next;
+      readout_v <= readout_v_next;
     end
   end
+
+  // The store decodes its read index a cycle ahead.
+  assign read_index_next = readout_active_next ? readout_v_next : commit_v_next;
 
   // THRESHOLD TIMES NOISE SUM
   // The product is the same for every preamble of the job, so it is built by shift and add after the last bin,
