@@ -806,10 +806,12 @@ each entry's select is registered in one copy for each group of fields
 (energy, peak, delay and kind), because each entry drives 90 bits into the
 read multiplexer.
 
-E_v Nc is formed in two stages after the readout has read the store. The
-first multiplies each of five 7-bit chunks of E_v by Nc in radix 8, from
-its own copy of Nc and from 3 Nc, 5 Nc and 7 Nc, which are registered
-beside Nc. The second adds the five products.
+The test 16 E_v Nc > T Ns takes two stages after the readout has read the
+store. The first multiplies each of five 7-bit chunks of E_v by Nc in radix
+8, from its own copy of Nc and from 3 Nc, 5 Nc and 7 Nc, which are
+registered beside Nc. The second adds the five products, shifted into
+place, and the 58-bit complement of T Ns in one sum, whose carry out is the
+result.
 
 Shadowing removes the main-lobe leak of a peak into the edge bin of a
 neighbouring window, but not the sidelobes of the zero-padded transform. For

@@ -140,8 +140,8 @@ module prach_search
   assign new_from_zero = starts ? (cur_index == 10'd0) : window_from_zero;
 
   // FINISH SEQUENCE
-  // Step 1 decides bin 0 of the deferred window and step 3 commits it, after the commit of bin 1023 has been
-  // written. Steps 1 to 16 also scale the noise sum, and the readout starts at step 17.
+  // Step 1 decides bin 0 of the deferred window, step 2 writes it and step 3 commits it, after the commit of
+  // bin 1023 has been written. Steps 1 to 16 also scale the noise sum, and the readout starts at step 17.
   logic [4:0] finish_step;
   logic       readout_start;
 
@@ -165,9 +165,18 @@ module prach_search
   logic [2:0]  deferred_kind;
 
   logic        zero_take;
+  logic        zero_taken;   // decision of step 1, written at step 2
 
   // Bins 1 and up of a window are never all shadowed, so the deferred window always holds a peak.
   assign zero_take = !(sum_final > sum_zero) && sum_zero >= deferred_peak;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      zero_taken <= 1'b0;
+    end else begin
+      zero_taken <= (finish_step == 5'd1) && zero_take;
+    end
+  end
 
   // COMMIT REQUEST
   logic        commit_valid;
@@ -230,7 +239,7 @@ module prach_search
         end
       end
 
-      if (finish_step == 5'd1 && zero_take) begin
+      if (zero_taken) begin
         deferred_peak <= sum_zero;
         deferred_bin <= 10'd0;
       end
@@ -561,7 +570,15 @@ module prach_search
   logic [18:0] product_energy;
   logic [9:0]  product_delay;
   logic [2:0]  product_kind;
-  logic [45:0] product;
+  logic        product_exceeds;   // 16 E Nc > T Ns
+
+  // The five products and the complement of T Ns are added in one sum, whose carry out is the compare.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [58:0] noise_margin;   // only the carry out is read
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign noise_margin = 59'({partial[0], 4'd0}) + 59'({partial[1], 11'd0}) + 59'({partial[2], 18'd0})
+                        + 59'({partial[3], 25'd0}) + 59'({partial[4], 32'd0}) + {1'b0, ~scaled_noise};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -582,7 +599,7 @@ module prach_search
       product_energy <= '0;
       product_delay <= '0;
       product_kind <= '0;
-      product <= '0;
+      product_exceeds <= 1'b0;
     end else begin
       fetch_valid <= readout_active;
       fetch_v <= readout_v;
@@ -607,7 +624,7 @@ module prach_search
       product_energy <= partial_energy;
       product_delay <= partial_delay;
       product_kind <= partial_kind;
-      product <= 46'(partial[0]) + 46'({partial[1], 7'd0}) + 46'({partial[2], 14'd0}) + 46'({partial[3], 21'd0}) + {partial[4], 28'd0};
+      product_exceeds <= noise_margin[58];
     end
   end
 
@@ -703,7 +720,7 @@ module prach_search
       report_push <= 1'b0;
       report_data <= '0;
     end else begin
-      report_push <= product_valid && !masked && ({8'd0, product, 4'd0} > scaled_noise);
+      report_push <= product_valid && !masked && product_exceeds;
       report_data <= {occasion, report_index, product_delay, product_kind, product_energy};
     end
   end
