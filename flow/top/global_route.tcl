@@ -15,6 +15,7 @@ global_route -congestion_iterations 100 -congestion_report_file $build/global_ro
 # wires are estimated, as sign-off reads it after extraction.
 estimate_parasitics -global_routing
 read_constraints
+read_tool_settings
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_corner_stage global_route.before_repair

@@ -85,6 +85,13 @@ proc open_corner_stage {name} {
   read_constraints
   set_wire_rc -clock -layer M5
   set_layers
+  read_tool_settings
+}
+
+# The router's own settings of the stage. Reading the SDC sets the platform's wire values again and
+# drops the extraction rules that these settings give at global route, so that stage reads them again
+# after each SDC read.
+proc read_tool_settings {} {
   if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
     uplevel #0 [list source $::env(FLOW_TOOL_SETTINGS)]
   }
