@@ -60,6 +60,8 @@ module prach_search
   // The current bin waits one cycle for its successor, which its last-bin shadowing needs.
   logic        cur_valid;
   logic [9:0]  cur_index;
+  logic        cur_at_zero;   // cur_index is bin 0
+  logic        cur_at_last;   // cur_index is bin 1023
   logic        cur_zone;
   logic [4:0]  cur_v;
   logic [2:0]  cur_kind;
@@ -74,6 +76,8 @@ module prach_search
     if (rst) begin
       cur_valid <= 1'b0;
       cur_index <= '0;
+      cur_at_zero <= 1'b1;
+      cur_at_last <= 1'b0;
       cur_zone <= 1'b0;
       cur_v <= '0;
       cur_kind <= '0;
@@ -86,6 +90,8 @@ module prach_search
     end else begin
       cur_valid <= in_valid;
       cur_index <= in_index;
+      cur_at_zero <= in_index == 10'd0;
+      cur_at_last <= in_index == LAST_BIN;
       cur_zone <= in_zone;
       cur_v <= in_v;
       cur_kind <= in_kind;
@@ -96,7 +102,7 @@ module prach_search
       if (in_valid && in_index == 10'd0) begin
         sum_zero <= in_sum;
       end
-      if (cur_valid && cur_index == LAST_BIN) begin
+      if (cur_valid && cur_at_last) begin
         sum_final <= cur_sum;
       end
     end
@@ -125,9 +131,9 @@ module prach_search
 
   // Bin 0 always opens the main zone of v = 0, because C_0 = 0, so no window wraps from bin 1023 to bin 0.
   assign starts = cur_first;
-  assign next_sum = (cur_index == LAST_BIN) ? sum_zero : in_sum;
-  assign shadowed = (cur_first && cur_index != 10'd0 && prev_sum > cur_sum) || (cur_last && next_sum > cur_sum);
-  assign zero_pending = cur_first && cur_index == 10'd0;
+  assign next_sum = cur_at_last ? sum_zero : in_sum;
+  assign shadowed = (cur_first && !cur_at_zero && prev_sum > cur_sum) || (cur_last && next_sum > cur_sum);
+  assign zero_pending = cur_first && cur_at_zero;
 
   assign base_found = starts ? 1'b0 : window_found;
   assign base_peak = starts ? 32'd0 : window_peak;
@@ -137,7 +143,7 @@ module prach_search
   assign new_peak = take ? cur_sum : base_peak;
   assign new_bin = take ? cur_index : base_bin;
   assign new_first_bin = starts ? cur_index : window_first_bin;
-  assign new_from_zero = starts ? (cur_index == 10'd0) : window_from_zero;
+  assign new_from_zero = starts ? cur_at_zero : window_from_zero;
 
   // FINISH SEQUENCE
   // Step 1 decides bin 0 of the deferred window, step 2 writes it and step 3 commits it, after the commit of
@@ -148,7 +154,7 @@ module prach_search
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       finish_step <= '0;
-    end else if (cur_valid && cur_index == LAST_BIN) begin
+    end else if (cur_valid && cur_at_last) begin
       finish_step <= 5'd1;
     end else if (finish_step != 5'd0) begin
       finish_step <= (finish_step == 5'd17) ? 5'd0 : finish_step + 5'd1;
