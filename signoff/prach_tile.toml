@@ -81,8 +81,9 @@ files = ["tb/prach_tile_tb.sv"]
 plusargs = ["+test=tile"]
 
 # GOALS OF RELEASE 2.0
-# The 1.25 GHz grade: an 800 ps clock, hold kept at release 1.3's margin, and no more energy per cycle
-# than release 1.3's logic (5.145 mW at 941 ps, run tile-20, is 6.052 mW at 800 ps).
+# The 1.25 GHz grade: an 800 ps clock, and hold kept at release 1.3's margin. The tile's logic power
+# is reported beside release 1.3's scaled to 800 ps (5.145 mW, run tile-20, is 6.052 mW); the block's
+# power per cycle is the top's goal.
 [[goal]]
 figure = "period_ns"
 max = 0.800
@@ -90,8 +91,3 @@ max = 0.800
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.0065
-
-[[goal]]
-figure = "logic_power_mw"
-value = "power_mw - macro_power_mw"
-max = 6.052
