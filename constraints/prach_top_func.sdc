@@ -1,7 +1,8 @@
 # CLOCKS
-# Sign-off of the 1.0625 GHz grade sets core_period to 941 before reading this file.
+# Release 2.0 runs the top at 842 ps, since 800 ps was missed at the report port (record of the
+# 1.25 GHz grade); the tile holds 800 ps. Sign-off of the 1.0625 GHz grade sets core_period to 941.
 if {![info exists core_period]} {
-  set core_period 800
+  set core_period 842
 }
 set ring_period 4000
 

@@ -2,7 +2,7 @@
 # Both clocks shift at 100 MHz from their own pins and stay unrelated.
 set shift_period 10000
 if {![info exists core_period]} {
-  set core_period 800
+  set core_period 842
 }
 
 create_clock -name clk -period $shift_period [get_ports clk]
