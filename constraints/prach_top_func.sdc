@@ -30,8 +30,15 @@ set_load 4 [all_outputs]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set ring [at_mean_arrival ring_clk]
+# The flat timing of both levels names the top's own reference registers, which sign-off and the
+# layout find among the top's registers alone, since the tiles' registers would move the mean.
+if {[info exists flat_core_reference]} {
+  set core [list -clock clk -reference_pin [get_pins $flat_core_reference]]
+  set ring [list -clock ring_clk -reference_pin [get_pins $flat_ring_reference]]
+} else {
+  set core [at_mean_arrival clk]
+  set ring [at_mean_arrival ring_clk]
+}
 
 # spectrum input
 set spectrum [get_ports {spec_valid spec_first spec_beam[*] spec_occasion[*] spec_i[*] spec_q[*]}]

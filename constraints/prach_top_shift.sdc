@@ -26,8 +26,15 @@ set_load 4 [all_outputs]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set ring [at_mean_arrival ring_clk]
+# The flat timing of both levels names the top's own reference registers, which sign-off and the
+# layout find among the top's registers alone, since the tiles' registers would move the mean.
+if {[info exists flat_core_reference]} {
+  set core [list -clock clk -reference_pin [get_pins $flat_core_reference]]
+  set ring [list -clock ring_clk -reference_pin [get_pins $flat_ring_reference]]
+} else {
+  set core [at_mean_arrival clk]
+  set ring [at_mean_arrival ring_clk]
+}
 
 # ports on clk, scan chains 0 to 7 among them
 set core_inputs [get_ports {spec_* rpt_ready scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]

@@ -241,6 +241,28 @@ set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late 1.10 $sram_cells
 read_parasitics
 
+# The SDC takes each clock's reference register from every register in the session, where sign-off,
+# which times the tiles by their views, takes it from the top's. With the tiles' earlier registers the
+# top's port paths read up to 8 ps less hold than sign-off's (record of the 1.25 GHz grade), so the
+# constraints are read again with the top's register nearest its own mean arrival.
+if {$tree_built} {
+  foreach {clock name} {clk flat_core_reference ring_clk flat_ring_reference} {
+    set arrivals [clock_arrivals $clock top]
+    if {![llength $arrivals]} {
+      error "no register of the top is clocked by $clock"
+    }
+    set centre [mean [lmap entry $arrivals {lindex $entry 1}]]
+    set nearest [lindex [lsort -real -index 1 [lmap entry $arrivals {list [lindex $entry 0] [expr {abs([lindex $entry 1] - $centre)}]}]] 0 0]
+    set ::$name [get_full_name $nearest]
+  }
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  set_timing_derate -cell_delay -early 0.90 $sram_cells
+  set_timing_derate -cell_delay -late 1.10 $sram_cells
+  read_parasitics
+  puts "port budgets against $::flat_core_reference on clk and $::flat_ring_reference on ring_clk"
+}
+
 # CONTEXTS
 # Port groups of the tile, as patterns of its port names.
 set groups {
