@@ -492,3 +492,109 @@ segment are reconnected, each segment keeps its flops and both ends, and
 after the first reset the assertion checks what it checked before. The RTL
 comment gives the reason ahead of the action, which was left as released.
 
+
+Review of the 800 ps pipeline change
+====================================
+
+Release 2.0 registers the butterfly's first-level sums, gives the twiddle
+multiplier three stages, moves the IFFT's tags and drain, rebuilds the
+report queue's output stage around a skid entry, and reworks the search's
+noise products and store reads. The review read the requirements, the plan
+and the interface specification against the change from release 1.3, and
+worked the schedule, the lockstep of the tiles, the report port's
+valid/ready rules and resets in mid-pipeline through scratch simulations,
+each seen to fail on a mutant first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 25 20 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - 1
+     - The bench can't see a lost reset of ``skid_valid``. No run asserts
+       ``rst_n`` while the skid entry holds a report, and reports that leave
+       outside a case's window are not compared: from a random start state
+       the faulty queue sends a stale word right after power-on reset and
+       the run still passes. With ``rpt_ready`` low, two reports waiting and
+       a 3-cycle reset, it then offers a report from before the reset.
+     - medium
+     - None in the design, which resets ``skid_valid``. The bench is locked,
+       so the case stays a known miss of the bench (plan, Known misses).
+     - scratch lockstep of the old and new queue, 3 x 170,000 random cycles
+       with about 250 resets while the skid entry was full
+     - open in the bench
+   * - 2
+     - The new skid gate and the queue's 14 storage gates open on their
+       loads alone, without the reset term that the plan gives every gate.
+     - low
+     - Their registers have no reset and are read only after a load. The
+       plan now states them as the exception.
+     - four-state check, reading
+     - fixed in the plan
+   * - 3
+     - Tile mutant 19 (a bit of the drain counter's next value inverted)
+       survives the bench.
+     - none
+     - The counter then steps 2, 1, 0, 3, 6, 5, 4, 7, still 8 idle cycles in
+       every drain, so the mutant is equivalent. With 6 or 7 idle cycles the
+       first read of stages 2 to 5 meets the previous stage's last write and
+       every run fails.
+     - scratch scoreboard of bank reads, seen to fail at 6 idle cycles
+     - no fault, survivor listed
+   * - 4
+     - The longer pipeline runs the profile writes into the readout, or the
+       next job's load into stage 5's reads of set A.
+     - none
+     - Measured in every tile over all bench runs: profile writes 1,912 to
+       2,167, first profile read 2,238, last read of set A 2,158, next load
+       write 2,408. All 732 jobs, of both set types and both format groups,
+       had the same schedule.
+     - probe in every tile, 11 bench runs
+     - no fault shown
+   * - 5
+     - A tile's sum loses lockstep with its neighbours.
+     - none
+     - Tiles 0 and 7 give the same ``east_sum_data`` in every cycle as
+       release 1.3's tile.
+     - differential run against release 1.3's tile files, 11 runs
+     - no fault shown
+   * - 6
+     - The skid entry breaks the valid/ready rules: a drop in the cycle of a
+       pop, ready falling while a report is offered, a reset with the skid
+       entry full, a transfer in the first cycle after reset.
+     - none
+     - Old and new queue agree on ``rpt_valid``, ``rpt_data`` and
+       ``dropped`` in every cycle, a 16-entry reference model agrees on
+       order, loss, duplicates and drops, and ``rpt_ready`` toggled within a
+       cycle moves no output.
+     - scratch lockstep above, about 7,000 cycles with a drop and a pop
+     - no fault shown
+   * - 7
+     - The radix-8 noise products or the carry-out compare differ from
+       16 E Nc > T Ns at the ends of their ranges.
+     - none
+     - Exact for 400,000 random and boundary operands and for every 7-bit
+       chunk times every 11-bit count.
+     - scratch forcing of the product stage
+     - no fault shown
+   * - 8
+     - A reset while the search finishes or reads out leaves the new
+       registers stale.
+     - none
+     - 303 resets aimed at the finish sequence, the readout and the product
+       stages gave no difference from release 1.3's search. The locked bench
+       never resets the search in those phases, which is listed with the
+       bench's known misses.
+     - scratch differential bench, 600 jobs
+     - no fault shown
+
+Found sound as well: the twiddle multiplier against an arithmetic model of
+rounding and saturation on every unity input, random starts of the bench
+with the old and new blocks side by side, the tile-alone bench, and the scan
+chains' 505 or 506 flops. The review did not run timing, sign-off or the
+scan shift simulation.

@@ -11,7 +11,10 @@ The profiles are summed across the beams on a bus that runs through the tiles,
 and the top searches the sum in each preamble's window and its Doppler images
 and sends detection reports to the L1 controller.
 
-The block is built in ASAP7 for a core clock of 1.0625 GHz (941 ps). It has
+The block is built in ASAP7 for a core clock of 1.25 GHz (800 ps). The tile
+meets 800 ps, and the top meets 842 ps (1.1875 GHz), the clock of release 2.0,
+because its report port misses 800 ps. The same netlists also serve the
+1.0625 GHz grade (941 ps) of earlier releases. It has
 two levels, one tile layout placed ``NUM_BEAMS`` times and the top around it.
 What is seen at the ports and registers is specified in the interface
 specification (``doc/interface.rst``). This document covers the arithmetic,
@@ -96,7 +99,8 @@ Clocks, modes and resets
      - reaches
    * - ``clk``
      - ``clk``
-     - 941 ps
+     - 842 ps (the tile is built for 800 ps, the 1.0625 GHz grade runs at
+       941 ps)
      - 10 ns
      - the top's core logic and the tiles
    * - ``ring_clk``
@@ -296,7 +300,8 @@ within the budget of 1,000 cycles. The next root is evaluated while the
 current job runs. A root with cyclic shifts costs one job slot of 2,400
 cycles and a skipped root under 500 cycles, so an occasion of up to 64
 roots needs at most 64 x 2,400 = 153,600 cycles of jobs. Four occasions take
-614,400 cycles (578 us) of each 1 ms period (1,062,500 cycles).
+614,400 cycles of each 1 ms period, 517 us at 842 ps (492 us at 800 ps and
+578 us in the 1.0625 GHz grade).
 
 Occasions therefore start at least 153,600 cycles apart at the spectrum port,
 and consecutive occasions alternate between the two spectrum buffers
@@ -1136,8 +1141,9 @@ Timing plan
   and SRAM inputs come from registers. The twiddle multipliers take three
   stages (partial products, sum and round, saturate) and the conjugate
   multiplier two.
-- The sum add and its crossing wire are estimated at about 700 of 941 ps at
-  SS (design review). Every other bus crosses the tile as buffered wire in one
+- The sum add and its crossing wire were estimated at about 700 of 941 ps at
+  SS (design review). At 800 ps the sum's output register leaves the tile
+  within the 302 ps of the output budget (record of the 1.25 GHz grade). Every other bus crosses the tile as buffered wire in one
   cycle. The ring node and the tile ID increment are the only other logic
   between the west and east registers.
 - One top clock tree drives the top's registers and the tile ``clk`` pins,
@@ -1180,8 +1186,8 @@ Clock crossings
 
 The ring FIFO Gray pointers and the reset cross signals go through two-stage
 synchronizers. Paths into the pointer synchronizers and from the FIFO word
-registers to the reading side are bounded by a maximum delay of 941 ps (one
-``clk`` period) rather than cut. A pointer then changes by one bit at a time
+registers to the reading side are bounded by a maximum delay of one ``clk``
+period (800 ps) rather than cut. A pointer then changes by one bit at a time
 at its synchronizer, and a word settles before the pointer that covers it can
 cross, which takes at least two cycles of the reading clock. The two clocks
 are otherwise asynchronous groups.
@@ -1189,11 +1195,12 @@ are otherwise asynchronous groups.
 Tile port budgets
 -----------------
 
-These are the initial budgets, set at RTL freeze and revised once from flat
-timing with extracted parasitics across both levels. They are the same for
-all bus groups. Each hop between tiles must close with
+The budgets are the same for all bus groups. They were set at RTL freeze for
+941 ps and derived again for 800 ps from the flat timing of release 1.3's
+layouts at 800 ps and the tile laid out at 800 ps (record of the 1.25 GHz
+grade). Each hop between tiles must close with
 
-- setup: O_max + skew + W_max + I_max + 28 ps ≤ 941 ps
+- setup: O_max + skew + W_max + I_max + 28 ps ≤ T (800 ps)
 - hold: O_min + W_min + I_min ≥ skew + 8 ps
 
 where O is the tile's delay from its ``clk`` pin to an east pin, W the wire
@@ -1209,21 +1216,26 @@ between tiles and I the delay from a west pin to the capturing register
      - min (FF)
      - tile constraint (``func``)
    * - O, clk pin to east pin
-     - 353 ps
+     - 302 ps
      - 60 ps
-     - ``east_*`` output delay 560 ps max, -60 ps min
+     - ``east_*`` output delay 470 ps max, -60 ps min
    * - skew and W between tiles
-     - 147 ps
+     - 148 ps
      - 0 ps
      -
    * - I, west pin to register
-     - 413 ps
+     - 322 ps
      - 8 ps
-     - ``west_*`` input delay 500 ps max, 0 min
+     - ``west_*`` input delay 450 ps max, 0 min
 
-The output delay max is 941 - 28 - 353 = 560 ps and the input delay max
-941 - 28 - 413 = 500 ps, which leaves 147 ps between the tiles for skew and
-wire. With the full 100 ps of skew that is 47 ps for the U-turn wire of under
+The output delay max is 800 - 28 - 302 = 470 ps and the input delay max
+800 - 28 - 322 = 450 ps, which leaves 148 ps between the tiles for skew and
+wire, against 147 ps at 941 ps. The tile laid out at 800 ps before these
+budgets needed 257 ps on its longest output (``east_scan_out``) and 300 ps on
+its longest input (``west_sum_valid`` into the sum register's clock gate). The
+budgets stay absolute, so the 941 ps grade has 141 ps more on each side. At
+941 ps they were 353 ps out and 413 ps in (560 and 500 ps of delay outside).
+With the full 100 ps of skew, 48 ps remain for the U-turn wire of under
 70 um, the longest hop. For hold, an output stays for 60 ps after the clock
 and an input may change at the edge, so a hop holds for up to 60 ps of skew
 between neighbouring tiles. That is tighter than the 100 ps limit across both
@@ -1242,13 +1254,13 @@ flat slack in each context.
 In ``shift`` the maximum delays are 3.0 ns each way and the minimum delays
 are as in ``func``.
 
-Revision from flat timing. The flat timing of both levels (``make
-flat-timing``, run top-08: both routed netlists, each level's extracted SPEF,
-every tile instance under its own path) meets every port group in every
-context with room, so the budgets stand as set. The table gives each group's
-budget beside its worst flat slack in ``func``, setup at SS and hold at FF, in
-ps. The abutted column is the worst of the six hops 0-1, 1-2, 2-3, 4-5, 5-6 and
-6-7. Tile 7's spectrum and root outputs are left open by the top.
+Revision from flat timing. The table gives each group's budget beside its
+worst flat slack in ``func`` (``make flat-timing`` on the routed netlists and
+each level's extracted SPEF, every tile instance under its own path), setup
+at SS and hold at FF, in ps. The abutted column is the worst of the six hops
+0-1, 1-2, 2-3, 4-5, 5-6 and 6-7. Tile 7's spectrum and root outputs are left
+open by the top. The figures at 941 ps of release 1.0 (run top-08) are in the
+records of that release; the table below is that of release 2.0's layouts.
 
 .. list-table::
    :header-rows: 1
@@ -1261,47 +1273,50 @@ ps. The abutted column is the worst of the six hops 0-1, 1-2, 2-3, 4-5, 5-6 and
      - U-turn 3 to 4
      - 7 to the search
    * - spectrum
-     - 500, 0 / 560, -60
-     - 366.8 / 102.8
-     - 313.6 / 111.8
-     - 118.1 / 178.5
+     - 450, 0 / 470, -60
+     - 320.6 / 83.9
+     - 331.3 / 86.6
+     - 235.4 / 125.2
      - open
    * - root
-     - 500, 0 / 560, -60
-     - 341.7 / 119.3
-     - 300.0 / 116.4
-     - 198.6 / 175.9
+     - 450, 0 / 470, -60
+     - 279.4 / 105.3
+     - 316.4 / 86.1
+     - 174.3 / 120.1
      - open
    * - sum
-     - 500, 0 / 560, -60
-     - 362.1 / 144.9
-     - 275.7 / 110.0
-     - 287.3 / 161.5
-     - 485.8 / 55.7
+     - 450, 0 / 470, -60
+     - 203.3 / 147.0
+     - 242.2 / 76.5
+     - 220.3 / 118.0
+     - 425.8 / 23.3
    * - ring
-     - 500, 0 / 560, -60
-     - 361.6 / 125.5
-     - 329.4 / 117.5
-     - 307.0 / 168.0
-     - 519.4 / 51.2
+     - 450, 0 / 470, -60
+     - 306.2 / 95.5
+     - 328.7 / 82.4
+     - 303.2 / 106.6
+     - 462.2 / 20.3
    * - control
-     - 500, 0 / 560, -60
-     - 356.4 / 157.3
-     - 310.1 / 129.6
-     - 331.3 / 175.7
-     - 505.1 / 95.2
+     - 450, 0 / 470, -60
+     - 382.9 / 113.1
+     - 319.6 / 85.8
+     - 318.3 / 108.1
+     - 453.7 / 56.9
    * - scan
-     - 500, 0 / 560, -60
-     - 113.3 / 32.6
-     - 333.0 / 113.1
-     - 331.3 / 151.9
-     - 483.8 / 54.3
+     - 450, 0 / 470, -60
+     - 45.4 / 18.1
+     - 287.3 / 81.0
+     - 287.1 / 111.9
+     - 462.8 / 15.2
 
-The tightest hop is the U-turn's spectrum bus in setup (118.1 ps), as the
-budget foresaw, and the tightest hold is the top's scan input into tile 0
-(32.6 ps). Inside each tile the flat run gives +19.0 ps of setup and +11.6 ps
-of hold, and inside the top +38.4 and +11.1 ps. Core skew across both levels
-is 64.7 ps at SS and 32.6 ps at FF (limit 100 ps), over 37,245 registers.
+The flat run is at the release's clock of 842 ps (run top-31 over the tile
+of tile-23, both extracted by sign-off), so each setup figure would read
+42 ps less at 800 ps. The tightest hop is the top's scan input into tile 0,
++45.4 ps setup and +18.1 ps hold, and then the U-turn's root bus at
++174.3 ps. Inside each tile the flat run gives +64.6 ps of setup and
++13.6 ps of hold, and inside the top +10.3 and +7.5 ps. Core skew across
+both levels is 71.4 ps at SS and 38.5 ps at FF (limit 100 ps), over 41,197
+registers.
 
 A change inside the tile is judged against the tile's own sign-off, not the
 flat run. The flat run's timer takes tied inputs of one cell as switching
@@ -1358,8 +1373,10 @@ Clock gating
 
 The wrapper ``prach_clock_gate`` holds the kit's ICGx1_ASAP7_75t_R. Its
 enable is the functional enable or'd with the domain's reset, and its test
-enable is ``scan_en``. Each SRAM wrapper has a gate, enabled on the
-access cycle. Register groups that idle for long stretches (the IFFT data path
+enable is ``scan_en``. The gates of registers that have no reset and are read
+only after a load are the exception and open on their loads alone: the report
+queue's 14 storage entries and its skid entry. Each SRAM wrapper has a gate,
+enabled on the access cycle. Register groups that idle for long stretches (the IFFT data path
 outside its stages, the search state between jobs, the report queue) have
 gates as well.
 
@@ -1854,6 +1871,27 @@ second list, so the testbench's known misses are kept here.
        that binds into the design, and it simulates a mutant on the
        flattened design, where such a check cannot stand. The tile's
        ring-and-reset bench uses resets of 8 cycles, not the top's minimum.
+   * - release 2.0 tile draw (tile-23): mutants 19 and 92
+     - 26 of 30 and 15 of 20 in control logic caught by the top's bench.
+       Mutant 19 inverts bit 1 of the drain counter's next value, and the
+       counter then steps 2, 1, 0, 3, 6, 5, 4, 7, still 8 idle cycles, so it
+       is equivalent. Mutant 92 holds ``step == 0`` of the twiddle unit at
+       false, so ``unity_index`` is never raised and, as with mutant 93 of
+       release 1.2, only power changes.
+   * - bench: reports across a reset, the search reset while it finishes
+     - Found in the review of the 800 ps change. No run resets the core
+       while the report queue's skid entry holds a report, and reports that
+       leave outside a case's window are not compared, so a lost reset of
+       ``skid_valid`` passes every run (from a random start it sends a stale
+       report after power-on reset). No run resets the search during its
+       finish sequence or readout. A scratch lockstep of the old and new
+       queue and a scratch differential bench of the search, with those
+       resets, showed no fault in the design. The bench is locked.
+   * - bench: small errors in the noise products
+     - A probe that replaced the search's 5 times multiple of the noise count
+       by 4 times passed every run, since the threshold compare of the cases
+       is far from its boundary. The compare was checked exactly over every
+       7-bit chunk and 11-bit count outside the bench. The bench is locked.
    * - leakage mask draw: mutants 13 and 101
      - Drawn in the search, its preamble store and ``prach_leak_limit``:
        26 of 30 (mutant 21 by a hung bench) and 17 of 20 caught with the

@@ -76,12 +76,25 @@ tile-19  prach_tile  release run at d20229f, FAIL           +32.1   0       +10.
 top-21   prach_top   release run at d20229f, FAIL           +28.1   0       +13.6   0           0           levels and record, rest passed          `release_1_3.rst`_
 tile-20  prach_tile  release run at 60ece21, SIGNOFF PASS   +32.1   0       +10.5   0           0           5.145 mW logic, views as tile-18        `release_1_3.rst`_
 top-22   prach_top   release run at 60ece21, SIGNOFF PASS   +28.1   0       +13.6   0           0           257.35 mW, flat skew 69.3 ps at SS      `release_1_3.rst`_
+tile-21  prach_tile  release 1.3's tile timed at 800 ps     -110.3  -48664  +10.5   0           0           911 ends fail, ports on 941 ps budgets  `grade_2_0.rst`_
+top-23   prach_top   release 1.3's top timed at 800 ps      -117.7  -18655  +13.6   0           0           497 ends fail; flat hops all pass       `grade_2_0.rst`_
+tile-22  prach_tile  1.3 RTL laid out at 800 ps             -45.2   -2772   n/a     0           0           25,937 cells in synthesis               `grade_2_0.rst`_
+top-24   prach_top   1.3 RTL laid out at 800 ps             -67.1   -658    n/a     0           0           27,466 cells in synthesis               `grade_2_0.rst`_
+tile-23  prach_tile  pipelined, 800 ps, whole sign-off      +22.7   0       +12.1   0           0           54.1%, 6.222 mW logic, goals failed     `grade_2_0.rst`_
+top-25   prach_top   pipelined RTL over tile-23             -36.6   -1110   -27.7   0           0           735 hold cells                          `grade_2_0.rst`_
+top-26   prach_top   as top-25, old global route reads      -77.9   -3953   -2.5    0           0           search window peaks                     `grade_2_0.rst`_
+top-27   prach_top   current bin's tests registered (c1)    +0.3    0       -38.7   0           0           sign-off; rpt_ready window 0 ps         `grade_2_0.rst`_
+top-28   prach_top   report flops one level up, stopped     -6.2    n/a     -14.5   0           0           clocks check fails (44.1 ps)            `grade_2_0.rst`_
+top-29   prach_top   setup repair to +10 ps, stopped        -5.2    n/a     -27.9   0           0           router's figures                        `grade_2_0.rst`_
+top-30   prach_top   hold padded by buffers, stopped        -4.5    n/a     -11.3   0           0           1,068 padding cells                     `grade_2_0.rst`_
+top-31   prach_top   top at 842 ps over tile-23             +9.4    0       +7.9    0           0           1,261 hold cells, flat +10.3 / +7.5     `grade_2_0.rst`_
 =======  ==========  =====================================  ======  ======  ======  ==========  ==========  ======================================  =========================
 
 .. _power_1_2_trials.rst: power_1_2_trials.rst
 .. _top_1_2.rst: top_1_2.rst
 .. _top_1_3.rst: top_1_3.rst
 .. _release_1_3.rst: release_1_3.rst
+.. _grade_2_0.rst: grade_2_0.rst
 .. _tile_01_outline.rst: tile_01_outline.rst
 .. _tile_03_placed.rst: tile_03_placed.rst
 .. _tile_04_faults.rst: tile_04_faults.rst
