@@ -23,7 +23,7 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.842,
+      "period_ns": 0.8,
       "target_ns": 0.8
     }
   ],
@@ -71,7 +71,7 @@
       "+test=detect +cases=type_b +gaps=15 +long=3 +stray",
       "+test=detect +cases=beams +same_buffer",
       "+test=detect +cases=noise_only,full_scale",
-      "+test=ring +cases=ring_write",
+      "+test=ring +cases=ring_write +period_ns=0.801",
       "+test=reports +cases=workload",
       "+test=occasions +cases=overrun,no_job,workload",
       "+test=resets +cases=type_a",
