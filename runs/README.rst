@@ -88,6 +88,7 @@ top-28   prach_top   report flops one level up, stopped     -6.2    n/a     -14.
 top-29   prach_top   setup repair to +10 ps, stopped        -5.2    n/a     -27.9   0           0           router's figures                        `grade_2_0.rst`_
 top-30   prach_top   hold padded by buffers, stopped        -4.5    n/a     -11.3   0           0           1,068 padding cells                     `grade_2_0.rst`_
 top-31   prach_top   top at 842 ps over tile-23             +9.4    0       +7.9    0           0           1,261 hold cells, flat +10.3 / +7.5     `grade_2_0.rst`_
+top-32   prach_top   rpt_ready as one gate level, dropped   +9.2    0       -5.5    0           0           sign-off; hold repair declined 12 ends  `grade_2_0.rst`_
 =======  ==========  =====================================  ======  ======  ======  ==========  ==========  ======================================  =========================
 
 .. _power_1_2_trials.rst: power_1_2_trials.rst

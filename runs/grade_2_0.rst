@@ -376,9 +376,18 @@ Three attempts at the layout did not open it:
 - Hold padded with buffers alone (top-30): -4.5 ps setup and -11.3 ps hold
   at sign-off, with 108 more padding cells.
 
-Each was undone. The 800 ps target of the top stands in ``signoff/pending``
-with top-27's figures, and release 2.0 runs the top at 842 ps, the next step
-of 62.5 MHz.
+Each was undone. A fourth attempt went to the cause in the RTL (top-32):
+the output stage's taken and kept values were formed from registers with
+the reset folded in, kept apart from each other in synthesis, and
+``rpt_ready`` made the last choice, so that each of the 42 flops sees it
+through one AO32 gate. Sign-off then read +9.2 ps setup and +3.4 ps hold at
+SS, but -2.7 ps at TT and -5.5 ps at FF on 12 ``rpt_data`` ends. Hold repair
+declined them, since it aims at +16 ps on routed estimates and pads the
+shared ``rpt_ready`` net, which also feeds ``skid_valid`` with 5 to 9 ps of
+setup. It was not kept, since it meets neither the release's hold goal nor
+sign-off. The 800 ps target of the top stands in ``signoff/pending`` with
+these figures, and release 2.0 runs the top at 842 ps, the next step of
+62.5 MHz.
 
 The top at 842 ps (top-31)
 --------------------------
