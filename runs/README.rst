@@ -89,6 +89,11 @@ top-29   prach_top   setup repair to +10 ps, stopped        -5.2    n/a     -27.
 top-30   prach_top   hold padded by buffers, stopped        -4.5    n/a     -11.3   0           0           1,068 padding cells                     `grade_2_0.rst`_
 top-31   prach_top   top at 842 ps over tile-23             +9.4    0       +7.9    0           0           1,261 hold cells, flat +10.3 / +7.5     `grade_2_0.rst`_
 top-32   prach_top   rpt_ready as one gate level, dropped   +9.2    0       -5.5    0           0           sign-off; hold repair declined 12 ends  `grade_2_0.rst`_
+top-34   prach_top   copies' gates two levels up, dropped   -78.3   -1340   -2.2    0           0           887 hold cells (router's figures)       `grade_2_0.rst`_
+top-35   prach_top   hold margin 13 ps, dropped             -55.4   n/a     +2.2    0           0           839 hold cells                          `grade_2_0.rst`_
+top-36   prach_top   copies' gates by measured lead         -60.1   n/a     +0.9    0           0           891 hold cells                          `grade_2_0.rst`_
+tile-24  prach_tile  release run at 4fdc69b, SIGNOFF PASS   +22.7   0       +12.1   0           0           800 ps, 33.65 mW, 54.1%                 `release_2_0.rst`_
+top-33   prach_top   release run at 4fdc69b, SIGNOFF PASS   +9.4    0       +7.9    0           0           842 ps, 278.75 mW, flat skew 71.4 ps    `release_2_0.rst`_
 =======  ==========  =====================================  ======  ======  ======  ==========  ==========  ======================================  =========================
 
 .. _power_1_2_trials.rst: power_1_2_trials.rst
@@ -96,6 +101,7 @@ top-32   prach_top   rpt_ready as one gate level, dropped   +9.2    0       -5.5
 .. _top_1_3.rst: top_1_3.rst
 .. _release_1_3.rst: release_1_3.rst
 .. _grade_2_0.rst: grade_2_0.rst
+.. _release_2_0.rst: release_2_0.rst
 .. _tile_01_outline.rst: tile_01_outline.rst
 .. _tile_03_placed.rst: tile_03_placed.rst
 .. _tile_04_faults.rst: tile_04_faults.rst

@@ -412,3 +412,40 @@ not exactly sign-off's (many lie within 0.1 ps of the mean), so the two can
 differ by about a picosecond. Core skew across both levels is 71.4 ps at
 SS and 38.5 ps at FF, and every tile hop passes, the tightest being the
 top's scan input into tile 0 at +45.4 ps setup and +18.1 ps hold.
+
+Hold cells at the top (top-34 to top-36)
+----------------------------------------
+
+``make hold-cells`` counts 1,343 cells at the top of top-31 against the
+grade's 1,300 (release 1.3: 529). Of them 884 pad ``u_config``, 440 on the
+D pins of the root list copies behind ``commit_root``. The tree builder had
+put the copies' gates one buffer above the committed list's gate already,
+so the fixed move of the tree stage left them where they were, and their
+subtrees of four levels are 20 ps slower at SS (11 ps at FF) than the
+committed list's from gate to register. The copies lead by only 2.8 ps at
+FF, against a buffer in release 1.3. Three attempts, each on top-31's
+synthesis and placement:
+
+============================================  ==========  ========  =======
+attempt                                       hold cells  setup SS  hold FF
+============================================  ==========  ========  =======
+top-31 as built                               1,343       +9.4      +7.9
+copies' gates one more level up (top-34)      887         -78.3     n/a
+hold margin 13 ps (top-35)                    839         -55.4     +2.2
+copies' gates by measured lead (top-36)       891         -60.1     +0.9
+============================================  ==========  ========  =======
+
+Top-34's figures are the router's own, the others sign-off's. The margin of
+top-35 came from the optimism of the global route estimate against
+sign-off's extraction at FF, measured again since the estimate reads the
+extraction rules: at most 8.9 ps over 9,447 ends within 30 ps (99th
+percentile 4.2 ps), the tail on ``rpt_data``. Worst plus 4 ps gives 13 ps,
+but keeping +6.5 ps of hold at sign-off needs 15.4 ps, so the 16 ps margin
+stands. Top-36 climbed from the committed gate's net one level at a time and
+took the first net that gives the copies at least 10 ps of lead at FF,
+stopping if the lead were over 20 ps (seen to stop once with a 12 ps bound);
+the copies then led by 28.4 ps at SS and 15.6 ps at FF. Each attempt cut the
+cells on the copies, and each failed sign-off on ``rpt_ready``, whose
+fan-out buffering came out differently in every build (294 ps from the pin
+to ``rpt_data[1]`` in top-36, 210 ps in top-31). None was kept, and the
+count stands in ``signoff/pending``.
