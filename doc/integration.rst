@@ -3,24 +3,25 @@ quinebaug-prach integration
 ===========================
 
 ``prach_top`` is delivered as one hard block in ASAP7 for a core clock of
-1.0625 GHz (941 ps). It holds eight placed copies of the hardened
+842 ps (1.1875 GHz) in release 2.0, and 941 ps (1.0625 GHz) in the earlier
+grade, from the same netlists. It holds eight placed copies of the hardened
 ``prach_tile`` in two rows of four and the top's logic in a column at the
 west end, where all signal pins sit. The chip places it as a macro, brings
 two clocks, two resets and one supply pair to it, and connects four
 interfaces: the spectrum input and the report output on ``clk``, the
 register ring on ``ring_clk``, and scan.
 
-This is release 1.3 (commit ``60ece21``). The top is built again as
-one design from RTL that holds the search with its leakage mask
-(*quinebaug-prach detector specification*, Leakage mask), which release 1.1
-had added as an ECO on release 1.0's routed top. Function is release 1.1's.
-The tile is release 1.2's, and its GDS, LEF and Liberty views are unchanged.
-The top's pins, pin order, outline and bump plan are unchanged, so the
-chip's floorplan and wiring stay as they are. The tile and the top were
-signed off whole under the release bars in runs tile-20 and top-22, from
-one ``make signoff`` of a clean checkout (``runs/``, release 1.3 record).
-What changed for the chip is under Release 1.3 below; the rest of these
-notes holds for every release, with the latest figures where they moved.
+This is release 2.0 (commit ``4fdc69b``), the faster grade. The tile is
+timed at 800 ps and the top at 842 ps, which is therefore the block's clock:
+at 800 ps the top's report port leaves no window between setup and hold
+under the specification's budgets. Cycle behaviour and function at every
+port are those of release 1.3. The top's pins, pin order, outline and bump
+plan are unchanged, and so are the tile's pins and outline, so the chip's
+floorplan and wiring stay as they are. The tile and the top were signed off
+whole under the release bars in runs tile-24 and top-33, from one ``make
+signoff`` of a clean checkout (``runs/``, release 2.0 record). What changed
+for the chip is under Release 2.0 below; the rest of these notes holds for
+every release, with the latest figures where they moved.
 
 Release 1.0's figures, against its earlier sign-off runs tile-10 and top-09
 (same RTL, with the tile's scan chains threaded again by clock leaf after the
@@ -37,6 +38,58 @@ hold slack at FF         +11.6 ps    +5.5 ps     +11.0 ps    +11.5 ps
 =======================  ==========  ==========  ==========  ==========
 
 With eight tiles the block holds 243,734 cells (252,052 before).
+
+Release 2.0
+===========
+
+- Clock. The block runs at 842 ps, where it is signed off; the tile alone
+  meets 800 ps. ``-D core_period=941`` on the sign-off settings times the
+  same layouts at 941 ps, which is how the 1.0625 GHz grade is kept
+  (record of release 2.0).
+- Function and ports. Nothing changes at the block's ports: reports, ring
+  and scan behave cycle for cycle as in release 1.3. A report of preamble v
+  is still pushed into the queue 24 + v cycles after bin 1,023 reaches the
+  search, so the latency in cycles is unchanged and in time it is 842/941 of
+  release 1.3's. Four occasions of 64 roots take 517 us of each 1 ms period.
+- Layout. Pins, pin order, outline and bumps are unchanged: the LEF pin
+  sections and outlines of both levels are equal to release 1.3's (record of
+  release 2.0). The tile's and the top's GDS, netlists and views are new.
+  The tile's scan chains hold 505 or 506 flops each (496 before).
+- Timing views. Both levels' Liberty views, netlists, SPEF and resolved
+  SDCs are new and must replace release 1.3's. The tile's output budget is
+  470 ps and its input budget 450 ps outside the tile (560 and 500 ps
+  before), and the chip clocks its interface registers at the new mean
+  insertion.
+- Power. The block takes 278.8 mW at TT on the workload at 842 ps, with the
+  tiles counted at 800 ps, as they are signed off: 234.7 pJ a cycle against
+  release 1.3's 242.2 pJ. The SRAM figures are estimates, as before.
+
+======================================  ================  ================  ==========
+figure                                  release 1.3       release 2.0       runs
+======================================  ================  ================  ==========
+clock, tile and top                     941, 941 ps       800, 842 ps       top-22, top-33
+top cells, routed                       31,281            32,168            top-22, top-33
+top hold cells                          529               1,343             top-22, top-33
+setup slack at SS (sign-off)            +28.1 ps          +9.4 ps           top-22, top-33
+hold slack at FF (sign-off)             +13.6 ps          +7.9 ps           top-22, top-33
+tile setup and hold (sign-off)          +32.1, +10.5 ps   +22.7, +12.1 ps   tile-20, tile-24
+skew across both levels, SS and FF      69.3, 40.1 ps     71.4, 38.5 ps     flat
+mean ``clk`` insertion, SS, TT, FF      547.1, 407.1,     597.2, 443.9,     views
+                                        324.6 ps          353.4 ps
+mean ``ring_clk`` insertion, SS, TT,    182.1, 126.6,     145.0, 102.0,     views
+FF                                      95.0 ps           77.7 ps
+power at TT, in all                     257.4 mW          278.8 mW          top-22, top-33
+static drop at the top (worst rail)     0.97%             1.02%             top-22, top-33
+tile scan chains                        496 flops         505 or 506        tile-20, tile-24
+top scan chains 0 to 7                  5,062 to 5,068    5,141 to 5,155    top-22, top-33
+======================================  ================  ================  ==========
+
+The budgets' reference registers are now
+``u_detector.u_search.scaled_noise[41]`` on ``clk`` and
+``u_ring_tx.word[18]`` on ``ring_clk`` at SS, the registers whose arrival
+lies nearest each new mean. The tile's timing views put its
+``max_clock_tree_path`` at 261 to 331 ps at SS over the input slew (278 to
+351 ps before).
 
 Release 1.3
 ===========
@@ -232,7 +285,7 @@ Clocks
 ==============  ==============  ==========  ===========  =============================================
 clock           pin             ``func``    ``shift``    reaches
 ==============  ==============  ==========  ===========  =============================================
-``clk``         ``clk``         941 ps      10 ns        the top's core logic and the eight tiles
+``clk``         ``clk``         842 ps      10 ns        the top's core logic and the eight tiles
 ``ring_clk``    ``ring_clk``    4 ns        10 ns        the ring receiver and transmitter at the top
 ==============  ==============  ==========  ===========  =============================================
 
@@ -246,20 +299,20 @@ is assumed to be driven like the other inputs, by a BUFx4_ASAP7_75t_R.
 
 One tree from ``clk`` runs along the central channel. It drives the top's
 registers and the eight tile ``clk`` pins, and is balanced to the tiles'
-insertion (``max_clock_tree_path`` of 278 to 351 ps at SS over the input
+insertion (``max_clock_tree_path`` of 261 to 331 ps at SS over the input
 slew, from the tile's timing views). Arrival times from the block's pin in
-release 1.3, in ps:
+release 2.0, in ps:
 
 ==================================================  ================  ================  ================
 figure                                              SS                FF                run
 ==================================================  ================  ================  ================
-tile ``clk`` pins                                   299.5 to 309.3    180.1 to 189.1    top-22
-top registers on ``clk``                            547.6 to 621.7    320.3 to 355.2    top-22
-registers of both levels on ``clk``                 550.1 to 619.4    314.9 to 354.9    top-22, flat
-skew across both levels (limit 100 ps)              69.3              40.1              top-22, flat
-top registers on ``ring_clk``                       191.0 to 200.4    98.6 to 101.9     top-22
-mean insertion at the ``clk`` registers             547.1             324.6             top-22, views
-mean insertion at the ``ring_clk`` registers        182.1             95.0              top-22, views
+tile ``clk`` pins                                   357.8 to 365.2    209.6 to 218.4    top-33
+top registers on ``clk``                            606.0 to 665.8    348.7 to 381.0    top-33
+registers of both levels on ``clk``                 594.5 to 665.9    344.1 to 382.7    top-33, flat
+skew across both levels (limit 100 ps)              71.4              38.5              top-33, flat
+top registers on ``ring_clk``                       180.2 to 189.0    90.8 to 95.5      top-33
+mean insertion at the ``clk`` registers             597.2             353.4             top-33, views
+mean insertion at the ``ring_clk`` registers        145.0             77.7              top-33, views
 ==================================================  ================  ================  ================
 
 The first five rows come from the routed top's own extraction, the flat rows
@@ -267,16 +320,15 @@ from sign-off's extraction of both levels, and the last two from the views'
 clock reports of the package
 (``prach_top/prach_top_{slow,typical,fast}.clock.rpt``), which also name the
 budgets' reference register and give the early and late arrival at each tile
-pin. At TT the mean insertion is 407.1 ps on ``clk`` and 126.6 ps on
-``ring_clk``. The skew across both levels leaves 30.7 ps of the 100 ps limit
-at SS. The root list's two buffer copies are clocked a buffer ahead of the
-rest of the top, and are its earliest registers (*quinebaug-prach detector
-specification*, Top clock tree).
+pin. At TT the mean insertion is 443.9 ps on ``clk`` and 102.0 ps on
+``ring_clk``. The skew across both levels leaves 28.6 ps of the 100 ps limit
+at SS. The root list's two buffer copies hang one buffer above the committed
+list's gate (*quinebaug-prach detector specification*, Top clock tree).
 
 The I/O budgets count from the mean arrival of each clock at the block's
 port registers, not from its pin. The chip therefore clocks its interface
-registers at the block's pin time plus that mean insertion (547.1 ps at SS
-on ``clk`` in release 1.3, 605.9 ps in release 1.2). A chip register clocked later than the
+registers at the block's pin time plus that mean insertion (597.2 ps at SS
+on ``clk`` in release 2.0, 547.1 ps in release 1.3). A chip register clocked later than the
 mean takes the difference out of its budget below. One clocked earlier needs
 at least the difference as minimum delay on its path, because the block's
 minimum delays are 0. Skew inside the block, across both levels, needs nothing from the
@@ -306,7 +358,7 @@ the tile chain at two cycles a tile), and 64 are specified for margin. A
 low pulse on either pin is a reset and must last the minimum length. The
 six synchronizer flops have an asynchronous clear and stay off the scan
 chains (top-02). The wire from each reset pin to its synchronizers is
-bounded at 941 ps and has no removal check, because the second stage takes
+bounded at one ``clk`` period and has no removal check, because the second stage takes
 the release again. The chip may therefore assert and release either reset
 at any time relative to the clocks.
 
@@ -343,12 +395,17 @@ mode, interface            ports                                               c
 ``func``, chains 0 to 7    ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``    ``clk``       420 ps    470 ps
 ``func``, chain 8          ``scan_in[8]``, ``scan_out[8]``                     ``ring_clk``  420 ps    470 ps
 ``shift``, all             every data port, on its ``func`` clock at 10 ns                   3.0 ns    3.0 ns
-both, resets               ``rst_n``, ``ring_rst_n`` to their synchronizers    none          941 ps
+both, resets               ``rst_n``, ``ring_rst_n`` to their synchronizers    none          842 ps
 =========================  ==================================================  ============  ========  ========
 
-On ``clk`` an input thus leaves the block 941 - 28 - 420 = 493 ps to its
-first register, and an output is due 941 - 28 - 470 = 443 ps after the
-clock. All port paths meet their budgets. Release 1.1's run eco1-09 reads a
+On ``clk`` an input thus leaves the block 842 - 28 - 420 = 394 ps to its
+first register, and an output is due 842 - 28 - 470 = 344 ps after the
+clock (493 and 443 ps at 941 ps). All port paths meet their budgets. In
+release 2.0 the report handshake is again the top's tightest port: run
+top-33 reads +9.4 ps of setup at SS and +7.9 ps of hold at FF, both on
+``rpt_ready`` into the report queue's output stage. At 800 ps that port
+leaves no window between setup and hold, which is why the block runs at
+842 ps. Release 1.1's run eco1-09 reads a
 worst slack of +16.4 ps of setup at SS, on a path inside the new mask logic,
 and +6.5 ps of hold at FF. Release 1.0's run top-12 read +29.9 ps and
 +11.5 ps (top-09: +43.6 ps and +11.0 ps), with the report handshake,
@@ -460,14 +517,14 @@ chain crosses between the clocks.
 =======  ============  ===============================================  ===================  ======
 chain    clock         route                                            length (flops)       run
 =======  ============  ===============================================  ===================  ======
-0 to 7   ``clk``       ``scan_in[k]``, tiles 0 to 7 (496 flops each),   5,062 to 5,068       top-22
-                       top band, ``scan_out[k]``
-8        ``ring_clk``  ``scan_in[8]``, top ``ring_clk`` flops,          268                  top-22
+0 to 7   ``clk``       ``scan_in[k]``, tiles 0 to 7 (505 or 506 flops   5,141 to 5,155       top-33
+                       each), top band, ``scan_out[k]``
+8        ``ring_clk``  ``scan_in[8]``, top ``ring_clk`` flops,          268                  top-33
                        ``scan_out[8]``
 =======  ============  ===============================================  ===================  ======
 
 Shift runs with ``scan_en`` at 1 and both clocks at 100 MHz, so the longest
-chain loads in 5,068 cycles (50.7 us). ``scan_en`` is also the test enable
+chain loads in 5,155 cycles (51.6 us). ``scan_en`` is also the test enable
 of all clock gates, which opens them in shift. Capture runs with
 ``scan_en`` at 0 at or below the functional rate, which the ``func``
 timing covers. Inside the block ``scan_en`` reaches the tiles through a
@@ -487,7 +544,8 @@ Power
 
 Power is measured by sign-off on the routed netlist with its parasitics, at
 the typical corner (TT), with the activity of the sustained workload (bench
-run 10) at 941 ps. Each tile copy is charged the power of the tile's whole
+run 10). Release 2.0 counts each tile at 800 ps, the clock at which the tile
+signs off, and the top at 842 ps (earlier releases at 941 ps). Each tile copy is charged the power of the tile's whole
 sign-off run.
 
 ==========================  ==============  ==============  =============
@@ -504,6 +562,11 @@ adds for IR drop on top of that Liberty: 2.0 mW per 256x128 and 1.0 mW per
 other SRAM, 16 mW a tile and 128 mW for the block. Without it the workload
 draws about 16.2 mW a tile and 136 mW in all. The top logic figure is the
 total less eight tiles.
+
+In release 2.0 a tile draws 33.65 mW at 800 ps (tile-24) and the block
+278.75 mW in all (top-33), so the top's logic takes about 9.6 mW. The static
+drop is 0.21% in the tile and 1.02% at the top on the worst rail, 1.23% in
+all, which leaves the chip 1.77% of the 3% limit.
 
 In release 1.0's run a tile draws 32.164 mW (tile-13) and the block
 264.3 mW in all (top-12), against 32.175 mW and 264.4 mW in tile-10 and

@@ -1878,6 +1878,24 @@ second list, so the testbench's known misses are kept here.
        is equivalent. Mutant 92 holds ``step == 0`` of the twiddle unit at
        false, so ``unity_index`` is never raised and, as with mutant 93 of
        release 1.2, only power changes.
+   * - release 2.0 tile release draw (tile-24): mutants 11, 19, 28, 29; 90,
+       92, 101, 113, 116
+     - 26 of 30 and 15 of 20 in control logic caught by the top's bench under
+       the release bars. Mutants 11 (``in_frame`` kept after a frame byte)
+       and 90 (the ring byte gate without its reset term) are of the kinds
+       that the tile-alone bench catches outside the bars (release 1.2's 11
+       and 90). Mutant 19 is the equivalent drain counter above and 92 the
+       unity flag that changes power only. Mutant 28 holds the reset of
+       ``g_twiddle_mult[1]`` off, whose only reset flop, ``unity_late``, is
+       loaded by the first butterfly before its result is written. Mutant 29 keeps
+       ``east_root_first`` out of reset, which meets ``root_valid`` low, as
+       release 1.2's 27. Mutant 101 writes a spectrum word at every sample,
+       and the last write of each word is the complete one (release 1.2's
+       102). Mutant 113 gives ``square_valid`` a reset value of 1, whose stray
+       profile write stage 5 overwrites before any readout (release 1.2's
+       115). Mutant 116 raises the load's read at every sample, and the extra
+       reads return the same word. The tile-alone bench was not run against
+       this draw.
    * - bench: reports across a reset, the search reset while it finishes
      - Found in the review of the 800 ps change. No run resets the core
        while the report queue's skid entry holds a report, and reports that
