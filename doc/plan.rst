@@ -1100,18 +1100,21 @@ Top clock tree
 One tree from ``clk`` drives the top's registers and the eight tile ``clk``
 pins in the central channel. The tree builder takes each tile pin as a sink
 with the insertion delay of the tile's timing view (``max_clock_tree_path``,
-278 to 351 ps at SS over the input slew), so it reaches the tile pins at 300
-to 309 ps and the top's registers at 548 to 622 ps at SS (180 to 189 and
-320 to 355 ps at FF, run top-18). The tiles' registers then sit at about 556
-to 595 ps, inside the top's range, and the flat timing measures the skew
-across both levels (69.3 ps at SS, 40.1 ps at FF).
+261 to 331 ps at SS over the input slew), so it reaches the tile pins at 358
+to 365 ps and the top's registers at 606 to 666 ps at SS (210 to 218 and 349
+to 381 ps at FF, run top-33). The tiles' registers then sit at about 595 to
+632 ps, inside the top's range, and the flat timing measures the skew across
+both levels (71.4 ps at SS, 38.5 ps at FF).
 
 One change follows the tree. The two buffer copies of the root list load
 the committed list with no logic between them. Their gates are moved one
 level above the committed list's gate, so the three gated sets part one
 buffer above their gates and the copies are clocked a buffer ahead.
 Otherwise the tree hangs the gates on leaves that part far up the trunk, and
-nearly every copy bit needs a hold cell.
+nearly every copy bit needs a hold cell. In release 2.0 the tree builder had
+hung the copies' gates at that level already, and their subtrees came out
+slower than the committed list's, so the copies lead by only 2.8 ps at FF
+and 440 copy bits carry hold cells (record of the 1.25 GHz grade).
 
 The search's noise count multiply needs no clock of its own. ``count_factor``
 holds the job's noise count through the readout in one copy for each of the
