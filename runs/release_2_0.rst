@@ -73,6 +73,42 @@ The own checks gave::
     column         density 0.540 after hold repair
 
 
+Cells by unit
+-------------
+
+The top's synthesized netlist names every cell after its unit, so its
+synthesis is counted by unit (release 1.3's netlist of top-22 against
+top-33's, the synthesis's own count of 26,915 and 27,350 cells)::
+
+    unit                          1.3     2.0
+    u_detector.u_search          9661   10176   +515  noise count copies, radix-8 multiples, store read select
+    u_report_queue                510     574    +64  two-entry output stage
+    u_report_queue.g_entry        671     587    -84  14 storage entries, was 16
+    u_detector.u_window_gen      3263    3225    -38
+    u_scheduler                  1262    1278    +16
+    u_config                     3547    3544     -3
+    other units                  8001    7966    -35
+
+The tile's synthesis names only its registers and clock gates after their
+units, so its units are counted in the routed netlist of the sign-off run,
+where ``scripts/power_breakdown.py`` gives each logic cell to the units that
+its fan-out reaches (fractions summed and rounded; 27,826 and 28,850 cells
+with trees and hold cells)::
+
+    unit                          1.3     2.0
+    power unit (u_power)         4463    4717   +254  synthesis for 800 ps
+    twiddle multipliers (3)     10535   10970   +435  third stage, rounded unity sum
+    load and conjugate multiply  3099    3279   +180  synthesis for 800 ps
+    butterfly                    2294    2383    +89  registered first-level sums
+    scale (output 0)              233     290    +57  one more delay stage
+    FFT sets A and B               679     768    +89  buffers and hold cells at the SRAM pins
+    spectrum buffers              693     591   -102  buffers and hold cells at the SRAM pins
+    other units                  5830    5852    +22
+
+Synthesis gave 25,441 cells in the tile against 24,255, of them 4,047
+registers against 3,968, and 27,342 in the top against 26,907, of them
+9,091 registers against 9,033 (sign-off's counts).
+
 The 1.0625 GHz grade
 --------------------
 
