@@ -11,5 +11,5 @@ hold_cells = mkdir -p $(HOLD_BUILD) && \
 .PHONY: hold-cells
 hold-cells:
 	$(call hold_cells,hold_cells_tile,$(TILE_BUILD)/5_2_route.odb,global_route,$(TILE_BUILD)/4_1_cts.v)
-	$(call hold_cells,hold_cells_top,$(TOP_BUILD)/detail_route.odb,global_route,$(TOP_BUILD)/cts.v)
+	$(call hold_cells,hold_cells_top,$(TOP_BUILD)/detail_route.odb,routing,$(TOP_BUILD)/cts.v)
 	cat $(HOLD_BUILD)/hold_cells_tile.txt $(HOLD_BUILD)/hold_cells_top.txt
