@@ -1107,14 +1107,17 @@ to 381 ps at FF, run top-33). The tiles' registers then sit at about 595 to
 both levels (71.4 ps at SS, 38.5 ps at FF).
 
 One change follows the tree. The two buffer copies of the root list load
-the committed list with no logic between them. Their gates are moved one
-level above the committed list's gate, so the three gated sets part one
-buffer above their gates and the copies are clocked a buffer ahead.
-Otherwise the tree hangs the gates on leaves that part far up the trunk, and
-nearly every copy bit needs a hold cell. In release 2.0 the tree builder had
-hung the copies' gates at that level already, and their subtrees came out
-slower than the committed list's, so the copies lead by only 2.8 ps at FF
-and 440 copy bits carry hold cells (record of the 1.25 GHz grade).
+the committed list with no logic between them, so their gates must be
+clocked ahead of the committed list's gate, or nearly every copy bit needs a
+hold cell. The tree builder hangs all three gates on nets of its own choice,
+so the clock tree stage moves the copies' gates up the tree from the
+committed list's gate one level at a time, to the first net that clocks the
+copies at least 10 ps ahead of the committed list at FF. One level moves
+them by about 20 ps there, and a lead above 40 ps stops the stage. In the
+release the second level gave a lead of 14.2 ps at FF (run top-43). Release
+2.0's first build moved the gates one fixed level, which the tree builder
+had already given them, so the copies led by 2.8 ps and 440 copy bits
+carried hold cells (top-33).
 
 The search's noise count multiply needs no clock of its own. ``count_factor``
 holds the job's noise count through the readout in one copy for each of the
@@ -1166,6 +1169,20 @@ Timing plan
 - Hold is repaired after the tree and at global route, the last time after
   slew repair, at both levels. The repair pads only the ends that miss a
   margin of 16 ps, derived below.
+- At the top the global route estimate picks the input budgets' reference
+  register on estimated clock wires, and on the narrowest window,
+  ``rpt_ready`` into the report output stage, it read 10 to 20 ps of setup
+  and -6.5 to -9 ps of hold at FF, where extraction read +26 to +39 ps and -1
+  to +4 ps (run top-42). The repair refuses such ends whole. After detailed
+  routing the SDC is therefore read again on extracted wires, and every end
+  still under 10 ps of hold at FF gets one pad at its pin, an HB1 delay cell
+  where setup keeps 5 ps, else the first BUFx2 that keeps it, RVT first,
+  since a buffer's delay changes less between SS and FF. The changed nets
+  are routed again. The 10 ps are the grade's 6.5 ps and 3.5 ps kept for the
+  difference from sign-off's extraction, which read 1.4 ps less on these ends.
+  The nets between ``rpt_ready`` and those gates are held after placement
+  repair, since later repairs had buffered them as a chain of up to three
+  buffers in some builds, 85 ps slower.
 - SLVT is at most 32% of cells.
 
 Hold repair margin. The 8 ps hold uncertainty stands in the flow's slack as

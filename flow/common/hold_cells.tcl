@@ -10,9 +10,10 @@ set earlier_netlist $::env(HOLD_EARLIER)
 read_db $database
 set block [ord::get_db_block]
 
-# A hold cell is a delay cell, or a buffer that hold repair named hold<N>.
+# A hold cell is a delay cell, or a buffer that hold repair named hold<N> or the pads on extracted
+# wires named hold_eco<N>.
 proc is_hold_cell {name master} {
-  expr {[string match HB* $master] || [regexp {^hold[0-9]+$} $name]}
+  expr {[string match HB* $master] || [regexp {^hold(_eco)?[0-9]+$} $name]}
 }
 
 proc is_repeater {inst} {

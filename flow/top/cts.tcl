@@ -45,18 +45,49 @@ proc move_clock_pin {pin net} {
 # ROOT LIST COPIES AHEAD OF THE COMMITTED LIST
 # The two buffer copies of the root list load the committed list with no logic between them. The
 # tree balances their gated branches against the committed list's within a few ps, so nearly every
-# copy bit needed a hold cell. Their gates move one level above the committed list's gate, so the
-# three branches part close to their gates and the copies are clocked a buffer ahead.
-set commit_gate [$block findInst u_config.u_commit_gate.u_icg]
-set copies_net [parent_net [[$commit_gate findITerm CLK] getNet]]
-set moved 0
-foreach inst [$block getInsts] {
-  if {![string match {u_config.g_copy*.u_gate.u_icg} [$inst getName]]} continue
-  move_clock_pin [$inst findITerm CLK] $copies_net
-  incr moved
+# copy bit needed a hold cell. Their gates climb the tree from the committed list's gate one level
+# at a time, to the first net that clocks the copies at least 10 ps ahead of the committed list at
+# the fast corner. One level moves them by about 20 ps there. A lead above 40 ps would mean a climb
+# into the trunk, where the copies would set the skew, and stops the stage.
+proc mean_arrival {pattern corner} {
+  set pins [get_pins -quiet $pattern]
+  if {![llength $pins]} {
+    error "no clock pin matches $pattern"
+  }
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival $pin $corner clk]}]
+  }
+  expr {$total / [llength $pins]}
 }
-if {$moved != 2} {
-  error "expected the two copy gates of the root list, found $moved"
+
+set_propagated_clock [all_clocks]
+set commit_gate [$block findInst u_config.u_commit_gate.u_icg]
+set copy_gates {}
+foreach inst [$block getInsts] {
+  if {[string match {u_config.g_copy*.u_gate.u_icg} [$inst getName]]} {
+    lappend copy_gates $inst
+  }
+}
+if {[llength $copy_gates] != 2} {
+  error "expected the two copy gates of the root list, found [llength $copy_gates]"
+}
+
+set lead_min 10.0
+set lead_max 40.0
+set copies_net [[$commit_gate findITerm CLK] getNet]
+while {1} {
+  set copies_net [parent_net $copies_net]
+  foreach inst $copy_gates {
+    move_clock_pin [$inst findITerm CLK] $copies_net
+  }
+  estimate_parasitics -placement
+  set lead [expr {[mean_arrival {u_config.commit_root*/CLK} fast] - [mean_arrival {u_config.g_copy*root*/CLK} fast]}]
+  puts [format "root list copies on %s lead the committed list by %.1f ps at the fast corner" [$copies_net getName] $lead]
+  if {$lead >= $lead_min} break
+}
+if {$lead > $lead_max} {
+  error [format "the root list copies lead by %.1f ps, over %.0f ps" $lead $lead_max]
 }
 
 source [file join [file dirname [info script]] scan_reorder.tcl]

@@ -106,6 +106,7 @@ report_tns >> $build/place_before_repair.rpt
 repair_timing -setup
 detailed_placement
 check_placement
+source [file join [file dirname [info script]] report_ready.tcl]
 
 # REPORTS
 estimate_parasitics -placement

@@ -51,10 +51,10 @@ TOP_LATE_VIEWS = $(TILE_VIEWS)/prach_tile_slow.lib $(TILE_VIEWS)/prach_tile_fast
 
 $(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth.v,$(TILE_VIEWS)/prach_tile.lef flow/top/pdn.tcl))
 $(eval $(call top_stage,scan_swap,$(TOP_BUILD)/floorplan.odb))
-$(eval $(call top_stage,place,$(TOP_BUILD)/scan_swap.odb,flow/top/scan_stitch.tcl flow/top/scan_enable.tcl))
+$(eval $(call top_stage,place,$(TOP_BUILD)/scan_swap.odb,flow/top/scan_stitch.tcl flow/top/scan_enable.tcl flow/top/report_ready.tcl))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb,flow/top/scan_reorder.tcl $(TOP_LATE_VIEWS)))
 $(eval $(call top_stage,global_route,$(TOP_BUILD)/cts.odb,$(TOP_LATE_VIEWS)))
-$(eval $(call top_stage,detail_route,$(TOP_BUILD)/global_route.odb,$(TOP_LATE_VIEWS),FLOW_THREADS=8))
+$(eval $(call top_stage,detail_route,$(TOP_BUILD)/global_route.odb,flow/top/hold_eco.tcl $(TOP_LATE_VIEWS),FLOW_THREADS=8))
 
 # The merged layout takes each tile from the tile's own GDS.
 $(TOP_BUILD)/stamps/gds: $(TOP_BUILD)/detail_route.odb FORCE
