@@ -92,6 +92,13 @@ top-32   prach_top   rpt_ready as one gate level, dropped   +9.2    0       -5.5
 top-34   prach_top   copies' gates two levels up, dropped   -78.3   -1340   -2.2    0           0           887 hold cells (router's figures)       `grade_2_0.rst`_
 top-35   prach_top   hold margin 13 ps, dropped             -55.4   n/a     +2.2    0           0           839 hold cells                          `grade_2_0.rst`_
 top-36   prach_top   copies' gates by measured lead         -60.1   n/a     +0.9    0           0           891 hold cells                          `grade_2_0.rst`_
+top-37   prach_top   copies' lead search, bound 40 ps       -68.8   -1028   -3.2    0           0           788 HB cells, rpt_ready on 3 buffers    `grade_2_0.rst`_
+top-38   prach_top   rpt_ready nets on 3 buffers, dropped   -11.9   -131    +13.2   0           0           806 HB cells                            `grade_2_0.rst`_
+top-39   prach_top   one buffer a wide net, dropped         -21.2   -688    -4.6    0           0           1,139 HB cells                          `grade_2_0.rst`_
+top-40   prach_top   RTL and port branches, dropped         +16.9   0       -31.5   0           0           sign-off; clocks check fails            `grade_2_0.rst`_
+top-41   prach_top   rpt_ready nets held after placement    +10.2   0       -2.3    0           0           sign-off; 762 HB cells                  `grade_2_0.rst`_
+top-42   prach_top   second hold pass at 8 ps, no change    +6.6    0       -6.2    0           0           762 HB cells                            `grade_2_0.rst`_
+top-43   prach_top   hold pads on extracted wires           +6.5    0       +9.4    0           0           sign-off; 929 hold cells                `grade_2_0.rst`_
 tile-24  prach_tile  release run at 4fdc69b, SIGNOFF PASS   +22.7   0       +12.1   0           0           800 ps, 33.65 mW, 54.1%                 `release_2_0.rst`_
 top-33   prach_top   release run at 4fdc69b, SIGNOFF PASS   +9.4    0       +7.9    0           0           842 ps, 278.75 mW, flat skew 71.4 ps    `release_2_0.rst`_
 =======  ==========  =====================================  ======  ======  ======  ==========  ==========  ======================================  =========================

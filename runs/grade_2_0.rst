@@ -449,3 +449,69 @@ cells on the copies, and each failed sign-off on ``rpt_ready``, whose
 fan-out buffering came out differently in every build (294 ps from the pin
 to ``rpt_data[1]`` in top-36, 210 ps in top-31). None was kept, and the
 count stands in ``signoff/pending``.
+
+Hold cells at the top, from the cause (top-37 to top-43)
+-------------------------------------------------------
+
+The earlier attempts showed that moving the copies' gates cuts the cells,
+and that every rebuild of the top moves ``rpt_ready`` by tens of ps. Seven
+builds on the tile of tile-23 looked at both together. Each row is one
+build of the whole top; setup and hold are the router's routed figures
+unless marked as sign-off's, and the cells are the HB cells of the router's
+summary.
+
+=======  ===============================================  ========  =======  ========
+run      change                                            setup SS  hold FF  HB cells
+=======  ===============================================  ========  =======  ========
+top-37   copies' gates by measured lead, bound 40 ps      -68.8     -3.2     788
+top-38   as top-37, ``rpt_ready`` nets on three buffers   -11.9     +13.2    806
+top-39   one strong buffer on each wide net               -21.2     -4.6     1,139
+top-40   one gate to each flop in the RTL, port branches  +16.9 SO  -31.5 SO 470
+top-41   top-37 with the ``rpt_ready`` nets held           +10.2 SO -2.3 SO  762
+top-42   top-41 with a second hold pass at 8 ps           +6.6      -6.2     762
+top-43   top-41 with hold pads on extracted wires         +6.5 SO  +9.4 SO  789
+=======  ===============================================  ========  =======  ========
+
+SO marks sign-off's figures (``--only slack,clocks``).
+
+- Top-37 took the copies' gates to the second level above the committed
+  list's gate (14.2 ps of lead at FF). Bounded at 20 ps, the search stopped
+  a build with a different placement at 30.3 ps, since one level moves the
+  copies by about 20 ps at FF, so the bound is 40 ps. The copies' cells went,
+  but global route read -68.9 ps on ``rpt_ready`` into ``rpt_data[1]``:
+  repair had buffered the select net behind the port (40 loads) as three
+  buffers in a chain, 170 ps from the select gate to the flops.
+- Top-38 and top-39 built the fan-out by script. Three clustered buffers
+  left two buffer levels on the path (-11.9 ps). One strong buffer on each
+  net with more than 16 loads found two such nets in series, since synthesis
+  decodes the select from the first one, and lost 21 ps.
+- Top-40 changed the RTL so that each flop sees ``rpt_ready`` through one
+  gate, and hung each input group's capture registers on clock buffers of
+  their own, 10 to 35 ps ahead of the mean. Sign-off then failed hold on 41
+  ``rpt_data`` ends by 31.5 ps and the clocks check on two root list copies
+  that sit at chain ends (51.6 ps before the mean, against 42.1 ps). Neither
+  change was kept.
+- Top-41 kept the release's RTL and held the nets between ``rpt_ready`` and
+  the output stage's gates as placement repair had buffered them
+  (``flow/top/report_ready.tcl``). Sign-off passed setup at +10.2 ps and the
+  clocks check, and failed hold at FF by 2.3 ps on 15 ``rpt_data`` ends.
+- Those ends have room. On extracted wires they read +26 to +39 ps of setup
+  and -1 to +4 ps of hold at FF, and on the global route estimate +10 to
+  +20 ps and -6.5 to -9 ps, because the SDC's reference register is picked
+  on the estimated clock wires there. Hold repair at global route refused
+  them whole, at 16 ps and at 8 ps of margin (top-42).
+- Top-43 pads them after detailed routing on extracted wires
+  (``flow/top/hold_eco.tcl``): 40 ends under 10 ps each got one pad (27 HB1,
+  13 BUFx2), and 80 nets were routed again with no violation. A first try
+  with the router's own hold repair there added nothing, and one with HB1 and
+  the RVT BUFx2 alone left 9 ends unpadded (setup under 5 ps).
+
+Sign-off of top-43 (``--only slack,clocks``)::
+
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    figures: period_ns=0.842 setup_slack_ns=0.006486 hold_slack_ns=0.009421
+
+``make hold-cells`` counts 929 cells at the top of top-43 against 1,343 in
+top-33 and the grade's 1,300. Setup fell from +9.4 to +6.5 ps and hold rose
+from +7.9 to +9.4 ps.
