@@ -11,14 +11,14 @@ two clocks, two resets and one supply pair to it, and connects four
 interfaces: the spectrum input and the report output on ``clk``, the
 register ring on ``ring_clk``, and scan.
 
-This is release 2.0 (commit ``4fdc69b``), the faster grade. The tile is
+This is release 2.0 (commit ``057b712``), the faster grade. The tile is
 timed at 800 ps and the top at 842 ps, which is therefore the block's clock:
 at 800 ps the top's report port leaves no window between setup and hold
 under the specification's budgets. Cycle behaviour and function at every
 port are those of release 1.3. The top's pins, pin order, outline and bump
 plan are unchanged, and so are the tile's pins and outline, so the chip's
 floorplan and wiring stay as they are. The tile and the top were signed off
-whole under the release bars in runs tile-24 and top-33, from one ``make
+whole under the release bars in runs tile-25 and top-44, from one ``make
 signoff`` of a clean checkout (``runs/``, release 2.0 record). What changed
 for the chip is under Release 2.0 below; the rest of these notes holds for
 every release, with the latest figures where they moved.
@@ -67,27 +67,27 @@ Release 2.0
 ======================================  ================  ================  ==========
 figure                                  release 1.3       release 2.0       runs
 ======================================  ================  ================  ==========
-clock, tile and top                     941, 941 ps       800, 842 ps       top-22, top-33
-top cells, routed                       31,281            32,168            top-22, top-33
-top hold cells                          529               1,343             top-22, top-33
-setup slack at SS (sign-off)            +28.1 ps          +9.4 ps           top-22, top-33
-hold slack at FF (sign-off)             +13.6 ps          +7.9 ps           top-22, top-33
-tile setup and hold (sign-off)          +32.1, +10.5 ps   +22.7, +12.1 ps   tile-20, tile-24
-skew across both levels, SS and FF      69.3, 40.1 ps     71.4, 38.5 ps     flat
-mean ``clk`` insertion, SS, TT, FF      547.1, 407.1,     597.2, 443.9,     views
-                                        324.6 ps          353.4 ps
-mean ``ring_clk`` insertion, SS, TT,    182.1, 126.6,     145.0, 102.0,     views
-FF                                      95.0 ps           77.7 ps
-power at TT, in all                     257.4 mW          278.8 mW          top-22, top-33
-static drop at the top (worst rail)     0.97%             1.02%             top-22, top-33
-tile scan chains                        496 flops         505 or 506        tile-20, tile-24
-top scan chains 0 to 7                  5,062 to 5,068    5,141 to 5,155    top-22, top-33
+clock, tile and top                     941, 941 ps       800, 842 ps       top-22, top-44
+top cells, routed                       31,281            31,887            top-22, top-44
+top hold cells                          529               929               top-22, top-44
+setup slack at SS (sign-off)            +28.1 ps          +6.5 ps           top-22, top-44
+hold slack at FF (sign-off)             +13.6 ps          +9.4 ps           top-22, top-44
+tile setup and hold (sign-off)          +32.1, +10.5 ps   +22.7, +12.1 ps   tile-20, tile-25
+skew across both levels, SS and FF      69.3, 40.1 ps     74.9, 40.5 ps     flat
+mean ``clk`` insertion, SS, TT, FF      547.1, 407.1,     593.9, 441.3,     views
+                                        324.6 ps          351.5 ps
+mean ``ring_clk`` insertion, SS, TT,    182.1, 126.6,     145.7, 102.3,     views
+FF                                      95.0 ps           77.8 ps
+power at TT, in all                     257.4 mW          278.8 mW          top-22, top-44
+static drop at the top (worst rail)     0.97%             1.02%             top-22, top-44
+tile scan chains                        496 flops         505 or 506        tile-20, tile-25
+top scan chains 0 to 7                  5,062 to 5,068    5,141 to 5,155    top-22, top-44
 ======================================  ================  ================  ==========
 
 The budgets' reference registers are now
-``u_detector.u_search.scaled_noise[41]`` on ``clk`` and
-``u_ring_tx.word[18]`` on ``ring_clk`` at SS, the registers whose arrival
-lies nearest each new mean. The tile's timing views put its
+``u_detector.u_search.write_energy[4]`` on ``clk`` and
+``u_rx_fifo.g_word[1].word[14]`` on ``ring_clk`` at SS, the registers whose
+arrival lies nearest each new mean (views' clock reports of top-44). The tile's timing views put its
 ``max_clock_tree_path`` at 261 to 331 ps at SS over the input slew (278 to
 351 ps before).
 
@@ -306,13 +306,13 @@ release 2.0, in ps:
 ==================================================  ================  ================  ================
 figure                                              SS                FF                run
 ==================================================  ================  ================  ================
-tile ``clk`` pins                                   357.8 to 365.2    209.6 to 218.4    top-33
-top registers on ``clk``                            606.0 to 665.8    348.7 to 381.0    top-33
-registers of both levels on ``clk``                 594.5 to 665.9    344.1 to 382.7    top-33, flat
-skew across both levels (limit 100 ps)              71.4              38.5              top-33, flat
-top registers on ``ring_clk``                       180.2 to 189.0    90.8 to 95.5      top-33
-mean insertion at the ``clk`` registers             597.2             353.4             top-33, views
-mean insertion at the ``ring_clk`` registers        145.0             77.7              top-33, views
+tile ``clk`` pins                                   357.2 to 364.3    209.2 to 218.1    top-44
+top registers on ``clk``                            583.9 to 661.5    343.3 to 381.0    top-44
+registers of both levels on ``clk``                 587.3 to 662.2    343.2 to 383.8    top-44, flat
+skew across both levels (limit 100 ps)              74.9              40.5              top-44, flat
+top registers on ``ring_clk``                       182.4 to 190.6    91.8 to 96.5      top-44
+mean insertion at the ``clk`` registers             593.9             351.5             top-44, views
+mean insertion at the ``ring_clk`` registers        145.7             77.8              top-44, views
 ==================================================  ================  ================  ================
 
 The first five rows come from the routed top's own extraction, the flat rows
@@ -402,8 +402,9 @@ On ``clk`` an input thus leaves the block 842 - 28 - 420 = 394 ps to its
 first register, and an output is due 842 - 28 - 470 = 344 ps after the
 clock (493 and 443 ps at 941 ps). All port paths meet their budgets. In
 release 2.0 the report handshake is again the top's tightest port: run
-top-33 reads +9.4 ps of setup at SS and +7.9 ps of hold at FF, both on
-``rpt_ready`` into the report queue's output stage. At 800 ps that port
+top-44 reads +6.5 ps of setup at SS and +9.4 ps of hold at FF, both on
+``rpt_ready`` into the report queue's output stage (top-33: +9.4 and
++7.9 ps). At 800 ps that port
 leaves no window between setup and hold, which is why the block runs at
 842 ps. Release 1.1's run eco1-09 reads a
 worst slack of +16.4 ps of setup at SS, on a path inside the new mask logic,
@@ -517,9 +518,9 @@ chain crosses between the clocks.
 =======  ============  ===============================================  ===================  ======
 chain    clock         route                                            length (flops)       run
 =======  ============  ===============================================  ===================  ======
-0 to 7   ``clk``       ``scan_in[k]``, tiles 0 to 7 (505 or 506 flops   5,141 to 5,155       top-33
+0 to 7   ``clk``       ``scan_in[k]``, tiles 0 to 7 (505 or 506 flops   5,141 to 5,155       top-44
                        each), top band, ``scan_out[k]``
-8        ``ring_clk``  ``scan_in[8]``, top ``ring_clk`` flops,          268                  top-33
+8        ``ring_clk``  ``scan_in[8]``, top ``ring_clk`` flops,          268                  top-44
                        ``scan_out[8]``
 =======  ============  ===============================================  ===================  ======
 
@@ -563,8 +564,8 @@ other SRAM, 16 mW a tile and 128 mW for the block. Without it the workload
 draws about 16.2 mW a tile and 136 mW in all. The top logic figure is the
 total less eight tiles.
 
-In release 2.0 a tile draws 33.65 mW at 800 ps (tile-24) and the block
-278.75 mW in all (top-33), so the top's logic takes about 9.6 mW. The static
+In release 2.0 a tile draws 33.65 mW at 800 ps (tile-25) and the block
+278.76 mW in all (top-44), so the top's logic takes about 9.6 mW. The static
 drop is 0.21% in the tile and 1.02% at the top on the worst rail, 1.23% in
 all, which leaves the chip 1.77% of the 3% limit.
 

@@ -1100,11 +1100,12 @@ Top clock tree
 One tree from ``clk`` drives the top's registers and the eight tile ``clk``
 pins in the central channel. The tree builder takes each tile pin as a sink
 with the insertion delay of the tile's timing view (``max_clock_tree_path``,
-261 to 331 ps at SS over the input slew), so it reaches the tile pins at 358
-to 365 ps and the top's registers at 606 to 666 ps at SS (210 to 218 and 349
-to 381 ps at FF, run top-33). The tiles' registers then sit at about 595 to
-632 ps, inside the top's range, and the flat timing measures the skew across
-both levels (71.4 ps at SS, 38.5 ps at FF).
+261 to 331 ps at SS over the input slew), so it reaches the tile pins at 357
+to 364 ps and the top's registers at 584 to 662 ps at SS (209 to 218 and 343
+to 381 ps at FF, run top-44). The tiles' registers then sit at about 594 to
+631 ps, inside the top's range, and the flat timing measures the skew across
+both levels (74.9 ps at SS, 40.5 ps at FF). The root list copies are the
+top's earliest registers, 27.6 ps ahead of the committed list at SS.
 
 One change follows the tree. The two buffer copies of the root list load
 the committed list with no logic between them, so their gates must be
@@ -1114,10 +1115,10 @@ so the clock tree stage moves the copies' gates up the tree from the
 committed list's gate one level at a time, to the first net that clocks the
 copies at least 10 ps ahead of the committed list at FF. One level moves
 them by about 20 ps there, and a lead above 40 ps stops the stage. In the
-release the second level gave a lead of 14.2 ps at FF (run top-43). Release
-2.0's first build moved the gates one fixed level, which the tree builder
-had already given them, so the copies led by 2.8 ps and 440 copy bits
-carried hold cells (top-33).
+release the second level gave a lead of 14.2 ps at FF (runs top-43 and
+top-44). Release 2.0's first build moved the gates one fixed level, which
+the tree builder had already given them, so the copies led by 2.8 ps and
+440 copy bits carried hold cells (top-33).
 
 The search's noise count multiply needs no clock of its own. ``count_factor``
 holds the job's noise count through the readout in one copy for each of the

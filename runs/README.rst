@@ -101,6 +101,8 @@ top-42   prach_top   second hold pass at 8 ps, no change    +6.6    0       -6.2
 top-43   prach_top   hold pads on extracted wires           +6.5    0       +9.4    0           0           sign-off; 929 hold cells                `grade_2_0.rst`_
 tile-24  prach_tile  release run at 4fdc69b, SIGNOFF PASS   +22.7   0       +12.1   0           0           800 ps, 33.65 mW, 54.1%                 `release_2_0.rst`_
 top-33   prach_top   release run at 4fdc69b, SIGNOFF PASS   +9.4    0       +7.9    0           0           842 ps, 278.75 mW, flat skew 71.4 ps    `release_2_0.rst`_
+tile-25  prach_tile  release run at 057b712, SIGNOFF PASS   +22.7   0       +12.1   0           0           800 ps, 33.65 mW, 54.1%                 `release_2_0.rst`_
+top-44   prach_top   release run at 057b712, SIGNOFF PASS   +6.5    0       +9.4    0           0           842 ps, 278.76 mW, 929 hold cells       `release_2_0.rst`_
 =======  ==========  =====================================  ======  ======  ======  ==========  ==========  ======================================  =========================
 
 .. _power_1_2_trials.rst: power_1_2_trials.rst
