@@ -100,7 +100,7 @@ proc read_tool_settings {} {
 # Hold repair, with the hold cells free for it alone. Switches of the router's own that choose which ends
 # to pad come from its settings file, as hold_repair_options.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-set hold_margin 16                 ;# worst optimism of the global route estimate at sign-off, 11 ps, and 4 ps kept
+set hold_margin 16                 ;# worst optimism of the global route estimate at sign-off, 12 ps, and 4 ps kept
 proc repair_hold {} {
   set options {}
   if {[info exists ::hold_repair_options]} {
