@@ -1,0 +1,58 @@
+#!/bin/bash
+set -uo pipefail
+netlist=$1
+work=$2
+retime=${3:-rtl/prach_reset_retime.sv}
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+limit=${RESET_WINDOW_SECONDS:-300}
+threads=${RESET_WINDOW_THREADS:-4}
+
+fail() {
+  echo "reset window: FAIL, $*"
+  exit 1
+}
+
+test -s "$netlist" || fail "no top netlist $netlist"
+test -s "$retime" || fail "no retime wrapper $retime"
+tile=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/prach_tile.json) \
+  || fail "no file list in designs/prach_tile.json"
+test -n "$tile" || fail "designs/prach_tile.json names no files"
+
+# The tiles run as RTL, with the SRAM models whether or not the file list names them.
+tile=$(printf '%s\n' $tile sim/models/fakeram7_256x32.v sim/models/fakeram7_256x34.v sim/models/fakeram_256x128.v \
+  | awk '!seen[$0]++')
+for file in $tile tests/reset_window/cells.sv tests/reset_window/prach_reset_window_tb.sv; do
+  test -s "$file" || fail "no source $file"
+done
+mkdir -p "$work/cells"
+
+# COMBINATIONAL CELL MODELS
+# The kit models RVT only, so the LVT and SLVT copies are renamed at run time and lose the UDPs that
+# the RVT files already define. The sequential file is left out: tests/reset_window/cells.sv
+# models those cells with the setup window.
+rm -f "$work"/cells/*.v
+for kind in AO OA SIMPLE INVBUF; do
+  file=$(ls "$cells"/asap7sc7p5t_${kind}_RVT_*.v 2> /dev/null | head -1)
+  test -s "$file" || fail "no $kind cell models in $cells"
+  cp "$file" "$work/cells/"
+  base=$(basename "$file" .v)
+  for vt in L SL; do
+    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" -e '/^primitive/,/^endprimitive/d' "$file" > "$work/cells/${base}_$vt.v"
+  done
+done
+
+# SWEEP
+log=$work/reset_window.log
+start=$SECONDS
+timeout "$limit" poppy sim -nospecify --threads "$threads" --top prach_reset_window_tb --seed 1 \
+  tests/reset_window/cells.sv tests/reset_window/prach_reset_window_tb.sv "$netlist" $tile \
+  $(printf -- '-v %s ' "$work"/cells/*.v) > "$log" 2>&1
+status=$?
+grep -E '^trial [0-9]+: ' "$log" | grep -vE ': fall at |: FAIL, both' | head -60
+grep -E '^(calibration|coverage)|edge\)$|RESET WINDOW (PASS|FAIL)' "$log"
+echo "sweep: $((SECONDS - start)) s"
+((status == 124)) && fail "poppy stopped after $limit s (log $log)"
+grep -q 'RESET WINDOW FAIL' "$log" && fail "the sweep failed (log $log)"
+((status == 0)) || { tail -20 "$log"; fail "poppy exited $status (log $log)"; }
+grep -q '^RESET WINDOW PASS' "$log" || fail "no verdict in $log"
+echo "reset window: PASS on $netlist built with $retime"
