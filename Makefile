@@ -273,6 +273,31 @@ four-state-refuses:
 	  cat $(OWN_BUILD)/four_state_bad.log; echo "the bad gate wrapper was accepted"; exit 1; fi
 	grep -E '^[a-z_]+: unknown in [0-9]+ cycles' $(OWN_BUILD)/four_state_bad.log
 
+# RESET WINDOW
+# The top's netlist with a ring reset that falls 20 ps before each clk edge in turn. Run after 'make top-synth'.
+RESET_WINDOW_NETLIST ?= $(TOP_BUILD)/synth.v
+RESET_WINDOW_BAD = tests/cases/reset_window_no_retime/prach_reset_retime.sv
+RESET_WINDOW_FAULT = ^trial [0-9]+: (unknown at tile [0-9]+ west port|window unknown in .*u_ring_(send|return)\.)
+
+.PHONY: reset-window reset-window-refuses
+
+# No register of the ring sender or return, and no byte on the chain, may take an unknown from the window.
+reset-window:
+	$(RUN_RESET_WINDOW) $(RESET_WINDOW_NETLIST) $(OWN_BUILD)/reset_window
+
+# The top built without the retiming stage must put an unknown on the chain or into the sender or return.
+reset-window-refuses:
+	@mkdir -p $(OWN_BUILD)/reset_window_bad
+	@rm -f $(OWN_BUILD)/reset_window_bad/synth.v $(OWN_BUILD)/reset_window_bad/reset_window.log
+	$(TOP_SYNTH) $(OWN_BUILD)/reset_window_bad $(NUM_BEAMS) none \
+	  $(filter-out rtl/prach_reset_retime.sv,$(TOP_RTL)) $(RESET_WINDOW_BAD) \
+	  > $(OWN_BUILD)/reset_window_bad/synth.log 2>&1 || (tail -20 $(OWN_BUILD)/reset_window_bad/synth.log; exit 1)
+	@if $(RUN_RESET_WINDOW) $(OWN_BUILD)/reset_window_bad/synth.v $(OWN_BUILD)/reset_window_bad $(RESET_WINDOW_BAD) \
+	    > $(OWN_BUILD)/reset_window_bad.log 2>&1; then \
+	  cat $(OWN_BUILD)/reset_window_bad.log; echo "the netlist without the retiming stage was accepted"; exit 1; fi
+	grep -E '$(RESET_WINDOW_FAULT)' $(OWN_BUILD)/reset_window_bad/reset_window.log | head -20
+	grep -qE '$(RESET_WINDOW_FAULT)' $(OWN_BUILD)/reset_window_bad/reset_window.log
+
 # Every chain of the placed tile must shift a pattern through in exactly its length. Run after 'make tile'.
 scan-shift:
 	$(RUN_SCAN_SHIFT) $(SCAN_NETLIST) $(OWN_BUILD)/scan_shift

@@ -62,6 +62,8 @@ step scan-shift-refuses make scan-shift-refuses TILE_BUILD=$tile OWN_BUILD=$buil
 
 # TOP
 step top-synth make top-synth TOP_BUILD=$top
+step reset-window make reset-window RESET_WINDOW_NETLIST=$top/synth.v OWN_BUILD=$build/own_checks
+step reset-window-refuses make reset-window-refuses OWN_BUILD=$build/own_checks
 step top-early signoff run signoff/prach_top.toml -j 8 --out "$build/signoff/top-early" --early $top/synth.v
 
 if ((${#failed[@]})); then

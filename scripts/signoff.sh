@@ -55,6 +55,8 @@ step top-scan-shift make top-scan-shift TOP_SCAN_NETLIST=build/prach_top/detail_
 step top-scan-shift-refuses make top-scan-shift-refuses TOP_SCAN_NETLIST=build/prach_top/detail_route.v
 step four-state make four-state
 step four-state-refuses make four-state-refuses
+step reset-window make reset-window RESET_WINDOW_NETLIST=build/prach_top/synth.v
+step reset-window-refuses make reset-window-refuses
 
 # FIGURES OF THE ROUTED TOP
 # Hold cells by the pins that they pad, and the density of the west column.
