@@ -47,8 +47,10 @@ proc move_clock_pin {pin net} {
 # tree balances their gated branches against the committed list's within a few ps, so nearly every
 # copy bit needed a hold cell. Their gates climb the tree from the committed list's gate one level
 # at a time, to the first net that clocks the copies at least 10 ps ahead of the committed list at
-# the fast corner. One level moves them by about 20 ps there. A lead above 40 ps would mean a climb
-# into the trunk, where the copies would set the skew, and stops the stage.
+# the fast corner. One level moves them by about 20 ps there. A level that puts the copies more
+# than 35 ps ahead at the slow corner would take these port registers past the port skew limit
+# (42 ps at 842 ps), so the climb then stays one level lower. A lead above 40 ps at the fast corner
+# would mean a climb into the trunk, where the copies would set the skew, and stops the stage.
 proc mean_arrival {pattern corner} {
   set pins [get_pins -quiet $pattern]
   if {![llength $pins]} {
@@ -75,15 +77,35 @@ if {[llength $copy_gates] != 2} {
 
 set lead_min 10.0
 set lead_max 40.0
-set copies_net [[$commit_gate findITerm CLK] getNet]
-while {1} {
-  set copies_net [parent_net $copies_net]
-  foreach inst $copy_gates {
-    move_clock_pin [$inst findITerm CLK] $copies_net
+set slow_lead_max 35.0
+proc copies_lead {corner} {
+  expr {[mean_arrival {u_config.commit_root*/CLK} $corner] - [mean_arrival {u_config.g_copy*root*/CLK} $corner]}
+}
+proc move_copies {net} {
+  foreach inst $::copy_gates {
+    move_clock_pin [$inst findITerm CLK] $net
   }
   estimate_parasitics -placement
-  set lead [expr {[mean_arrival {u_config.commit_root*/CLK} fast] - [mean_arrival {u_config.g_copy*root*/CLK} fast]}]
-  puts [format "root list copies on %s lead the committed list by %.1f ps at the fast corner" [$copies_net getName] $lead]
+}
+
+set copies_net [[$commit_gate findITerm CLK] getNet]
+set lead 0.0
+while {1} {
+  set lower_net $copies_net
+  set lower_lead $lead
+  set copies_net [parent_net $copies_net]
+  move_copies $copies_net
+  set lead [copies_lead fast]
+  set slow_lead [copies_lead slow]
+  puts [format "root list copies on %s lead the committed list by %.1f ps at the fast corner, %.1f ps at the slow one" \
+    [$copies_net getName] $lead $slow_lead]
+  if {$slow_lead > $slow_lead_max && $lower_lead > 0.0} {
+    set copies_net $lower_net
+    set lead $lower_lead
+    move_copies $copies_net
+    puts [format "root list copies stay on %s, %.1f ps ahead at the fast corner" [$copies_net getName] $lead]
+    break
+  }
   if {$lead >= $lead_min} break
 }
 if {$lead > $lead_max} {
