@@ -367,11 +367,15 @@ Resets):
 
 - ``spec_*`` samples are ignored until the rising ``clk`` edge 2
   ``NUM_BEAMS`` + 4 after ``rst_n`` rises (edge 20 for 8 tiles).
-- ``rpt_valid`` is low by the second rising ``clk`` edge after ``rst_n``
-  falls and stays low until the first new report.
+- ``rpt_valid`` falls at the first rising ``clk`` edge after ``rst_n``
+  falls, or at the second when ``rst_n`` falls within a setup time of the
+  first. A report offered with ``rpt_ready`` high at that edge is
+  transferred, and ``rpt_valid`` stays low until the first new report.
 - ``ring_in`` bytes are accepted from the fifth rising ``ring_clk`` edge
-  after the later of the two resets rises. ``ring_out_valid`` is low by the
-  second ``ring_clk`` edge after either reset falls.
+  after the later of the two resets rises. ``ring_out_valid`` falls at the
+  first rising ``ring_clk`` edge after either reset falls, or at the second
+  when the reset falls within a setup time of the first, and a frame on
+  ``ring_out`` is cut there.
 - The registers reset to 0, so no occasion opens after ``rst_n`` until a
   beam mask is committed over the ring.
 

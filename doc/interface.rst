@@ -279,14 +279,18 @@ No port accepts a transfer while the logic behind it is in reset:
   samples are accepted once the reset has returned from the last tile, from
   the rising ``clk`` edge 2 ``NUM_BEAMS`` + 4 after the rise (20 for 8
   tiles). Samples at earlier edges are ignored.
-- ``rpt_valid`` is low by the second rising ``clk`` edge after ``rst_n``
-  falls and stays low until the first report after reset. ``rpt_ready`` is
-  ignored meanwhile.
+- ``rpt_valid`` falls at the first rising ``clk`` edge after ``rst_n``
+  falls, or at the second when ``rst_n`` falls within a setup time of the
+  first. A report offered with ``rpt_ready`` high at that edge is
+  transferred. ``rpt_valid`` then stays low until the first report after
+  reset, and ``rpt_ready`` is ignored meanwhile.
 - ``ring_in_*`` is ignored while either reset is low. Bytes are accepted
   from the fifth rising ``ring_clk`` edge after the later of the two resets
   rises, and the first valid byte accepted starts a frame.
-- ``ring_out_valid`` is low by the second rising ``ring_clk`` edge after
-  either reset falls and stays low while either is low.
+- ``ring_out_valid`` falls at the first rising ``ring_clk`` edge after
+  either reset falls, or at the second when the reset falls within a setup
+  time of the first, and stays low while either is low. A frame on
+  ``ring_out`` is cut at that edge.
 
 
 Spectrum input
@@ -310,8 +314,9 @@ These rules apply to each sample with ``spec_first`` high, in order:
 1. When an occasion is open and the sample's tag differs from it, or its
    beam is active in the open occasion and not above the last active beam
    seen, the sample is a boundary. The open occasion closes. If it is
-   incomplete it is abandoned (``STATUS[1]``), and its buffer is released in
-   the same cycle.
+   incomplete and owns its buffer, it is abandoned (``STATUS[1]``) and its
+   buffer is released in the same cycle. A dropped occasion closes with
+   neither.
 2. When no occasion is open (including after a boundary in the same cycle)
    and the beam is active in the committed set, the sample opens an
    occasion with that tag. The occasion uses buffer ``spec_occasion[0]``.
@@ -340,6 +345,10 @@ Complete occasions wait for their jobs in completion order, at most one per
 buffer. A buffer is released 900 cycles after the issue of its occasion's
 last job, or one cycle after the occasion is found to have no further job,
 whichever is later, and in the same cycle when its occasion is abandoned.
+The scheduler takes up a complete occasion once the one before it has no
+further job, and finds its end after passing its remaining roots, under 430
+cycles each, or in the cycle after it takes the occasion up with
+``PREAMBLES`` or ``ROOTS`` at 0.
 An occasion that opens in the cycle after a release takes the buffer.
 
 Front-end rules
@@ -641,7 +650,8 @@ Resets during transfers
      - the job, its search and its reports
      - no report of a job issued before the reset leaves
    * - ``rst_n``, a report offered
-     - that report and the queue, and ``rpt_valid`` falls without a transfer
+     - the queue, and the offered report unless ``rpt_ready`` is high at the
+       edge where ``rpt_valid`` falls
      - ``rpt_valid`` stays low until a new report
    * - ``rst_n``, a frame anywhere on the ring
      - the frame and every frame in the FIFOs or on the chain. A frame

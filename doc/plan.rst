@@ -296,10 +296,13 @@ Occasions
 An occasion of 8 beams is 6,712 samples, at most one a cycle. Its roots are
 evaluated one at a time. The parameter unit answers within 464 cycles (a
 simulation of the unit alone over every u, set type, table and config),
-within the budget of 1,000 cycles. The next root is evaluated while the
-current job runs. A root with cyclic shifts costs one job slot of 2,400
-cycles and a skipped root under 500 cycles, so an occasion of up to 64
-roots needs at most 64 x 2,400 = 153,600 cycles of jobs. Four occasions take
+within the budget of 1,000 cycles. An occasion's first job issues 9 cycles
+plus the parameter unit's time after the ``clk`` edge that takes its last
+sample at the port, at most 473 cycles, or later when an earlier occasion's
+jobs, the 2,400-cycle slot or skipped roots hold it. The next root is
+evaluated while the current job runs. A root with cyclic shifts costs one
+job slot of 2,400 cycles and a skipped root under 430 cycles, so an occasion
+of up to 64 roots needs at most 64 x 2,400 = 153,600 cycles of jobs. Four occasions take
 614,400 cycles of each 1 ms period, 517 us at 842 ps (492 us at 800 ps and
 578 us in the 1.0625 GHz grade).
 
@@ -313,7 +316,7 @@ occasion n + 2 arrives:
   Its last job issues at most 153,600 + 151,200 = 304,800 cycles after its
   start, and its buffer is released at 305,700, before the next occasion on
   that buffer at 307,200. Skipped roots after the last job delay the
-  release by under 500 cycles each, less than the job slots counted for
+  release by under 430 cycles each, less than the job slots counted for
   them.
 - At one sample a cycle the release comes at about 158,800 cycles
   (6,712 + 63 x 2,400 + 900).
@@ -802,8 +805,8 @@ the same for every preamble of a job and is built by shift and add, one
 threshold bit a cycle, over the 16 cycles after bin 1,023. The search keeps
 the energy, strongest peak, delay, kind and peak bin of 18 preambles, because
 w is at most 18 for every table. Noise is normalized by its count because Nc
-ranges from about 16 to 535 bins with du, which would otherwise move the
-threshold by up to 15 dB between roots of one list.
+ranges from 13 to 698 bins over the tables, which would otherwise move the
+threshold by up to 16 dB between roots of one list.
 
 The preamble store is read for each commit and for the readout. Its read
 index is decoded a cycle ahead, from the next commit or readout index, and
