@@ -659,7 +659,11 @@ Resets during transfers
      - registers at reset values, and the first frame accepted after reset
        is served and returned whole
    * - ``ring_rst_n``, a frame being received or in the receive FIFO
-     - that frame, whose tail after release is a short run and is discarded
+     - that frame, whose tail after release is a short run and is discarded.
+       A frame that the core side takes from the FIFO at the first rising
+       ``clk`` edge after ``ring_rst_n`` falls, or at the second when the
+       fall is within a setup time of the first, is not lost: it goes onto
+       the tile chain whole, as in the next row
      - the first frame accepted after reset is served and returned whole
    * - ``ring_rst_n``, a frame on the tile chain
      - the return of the frame when it reaches the transmit FIFO while that

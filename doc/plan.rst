@@ -127,7 +127,8 @@ reset. The synchronized core reset rides the tile chain like a bus (tile k
 leaves reset 2k cycles after tile 0), which keeps the tiles in lockstep. Each
 asynchronous FIFO is reset as a unit, together with the ring receiver and
 transmitter. Each side takes either reset through a synchronizer in its own
-clock.
+clock, and on ``clk`` a retiming flop takes that synchronizer's output again
+before it resets the FIFOs' ``clk`` sides (Reset crossings).
 
 - ``rst_n`` alone clears the core domain (registers, occasions, jobs,
   reports, ring nodes) and, through the cross reset, both asynchronous FIFOs
@@ -157,7 +158,8 @@ which is pessimistic:
 That is 37 ``clk`` cycles. We specify 64 ``clk`` cycles (60 ns) for margin.
 
 ``ring_rst_n`` must clear the ring-side flops (two open edges) and cross into
-``clk`` (two synchronizer stages and two open edges, under 4 ns). That fits in
+``clk`` (the retiming flop and two open edges, at most four edges, under
+4 ns). That fits in
 3 ``ring_clk`` cycles, and we specify 4 (16 ns). Both clocks must run during
 either reset.
 
@@ -1117,11 +1119,17 @@ hold cell. The tree builder hangs all three gates on nets of its own choice,
 so the clock tree stage moves the copies' gates up the tree from the
 committed list's gate one level at a time, to the first net that clocks the
 copies at least 10 ps ahead of the committed list at FF. One level moves
-them by about 20 ps there, and a lead above 40 ps stops the stage. In the
-release the second level gave a lead of 14.2 ps at FF (runs top-43 and
-top-44). Release 2.0's first build moved the gates one fixed level, which
-the tree builder had already given them, so the copies led by 2.8 ps and
-440 copy bits carried hold cells (top-33).
+them by about 20 ps there. The copies are port registers, and a level that
+puts them more than 35 ps ahead at SS would take them past the port skew
+limit (42.1 ps at 842 ps), so the climb then stays one level lower. A lead
+above 40 ps at FF stops the stage. In release 2.0 the second level gave a
+lead of 14.2 ps at FF (runs top-43 and top-44). In the layout with the
+ring FIFOs' retiming flop the first level gave 9.7 ps at FF and the second
+29.9 ps at FF and 57.5 ps at SS, which put the copies 46.9 ps from the port
+registers' mean (run top-46), so they stay on the first (top-47). Release
+2.0's first build moved the gates one fixed level, which the tree builder
+had already given them, so the copies led by 2.8 ps and 440 copy bits
+carried hold cells (top-33).
 
 The search's noise count multiply needs no clock of its own. ``count_factor``
 holds the job's noise count through the readout in one copy for each of the
@@ -1177,13 +1185,20 @@ Timing plan
   register on estimated clock wires, and on the narrowest window,
   ``rpt_ready`` into the report output stage, it read 10 to 20 ps of setup
   and -6.5 to -9 ps of hold at FF, where extraction read +26 to +39 ps and -1
-  to +4 ps (run top-42). The repair refuses such ends whole. After detailed
-  routing the SDC is therefore read again on extracted wires, and every end
-  still under 10 ps of hold at FF gets one pad at its pin, an HB1 delay cell
-  where setup keeps 5 ps, else the first BUFx2 that keeps it, RVT first,
-  since a buffer's delay changes less between SS and FF. The changed nets
-  are routed again. The 10 ps are the grade's 6.5 ps and 3.5 ps kept for the
-  difference from sign-off's extraction, which read 1.4 ps less on these ends.
+  to +4 ps (run top-42). The repair refuses such ends whole, or pads them
+  with HB1 delay cells. After detailed routing the SDC is therefore read
+  again on extracted wires, and every end still under 10 ps of hold at FF is
+  padded again. At these ends an HB1 costs 2.3 ps of setup at SS for each ps
+  of hold that it gives at FF, an SLVT BUFx2 1.9, and the ends' own RVT and
+  LVT gates grow 3.5 to 4.6 times slower from FF to SS (run top-45). Each
+  end is tried with the repair's cells as they are or changed to SLVT
+  buffers, and with its own gates (up to two, fanout one) as they are or in
+  SLVT, adding SLVT buffers while the smaller of its two margins, hold
+  against 10 ps and setup against 5 ps, grows, and the best of these is
+  kept. The changed nets are routed again. The 10 ps are the grade's 6.5 ps
+  and 3.5 ps kept for the difference from sign-off's extraction. In run
+  top-47 10 ends were padded again, with 29 cells changed to SLVT and 33
+  buffers added.
   The nets between ``rpt_ready`` and those gates are held after placement
   repair, since later repairs had buffered them as a chain of up to three
   buffers in some builds, 85 ps slower.
@@ -1215,6 +1230,64 @@ period (800 ps) rather than cut. A pointer then changes by one bit at a time
 at its synchronizer, and a word settles before the pointer that covers it can
 cross, which takes at least two cycles of the reading clock. The two clocks
 are otherwise asynchronous groups.
+
+Reset crossings
+---------------
+
+Each reset pin clears its synchronizers at once, and only their outputs
+reach other logic. A reset that asserts between clock edges does no harm to
+the registers that it clears, because the next edge clears them again. It
+is a hazard where it reaches, through logic, a register that it does not
+clear, because each bit of that register may then take the old value, the
+new one, or go metastable. RTL simulation cannot show this, so we read every
+path from the three synchronized resets of the top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 32 32
+
+   * - reset
+     - asserts
+     - reaches
+     - why it is safe
+   * - core (``u_core_reset_sync``)
+     - at once
+     - the core registers, which it clears, their clock gates, tile 0's
+       reset register, and one edge later, through the ring sender's pop and
+       the return's push, the FIFOs' ``clk`` sides
+     - ``rst_n`` also resets both FIFOs through the AND, so whatever the
+       sender or return passes at that edge is discarded. Tile 0's reset
+       register retimes the reset for the tile.
+   * - ring FIFOs, ``ring_clk`` side (``u_fifo_ring_reset_sync``)
+     - at once
+     - the receiver, the transmitter and the FIFOs' ``ring_clk`` sides,
+       which it clears, and their registers without reset (frame bytes,
+       words)
+     - a register without reset is read only behind a pointer or counter
+       that the reset clears. The pointers cross into ``clk`` as below.
+   * - ring FIFOs, ``clk`` side (``u_fifo_core_reset_sync``, then
+       ``u_fifo_core_reset_retime``)
+     - on the first ``clk`` edge after the pin falls, or the second
+     - the FIFOs' ``clk`` sides, and through ``empty``, ``full``, the read
+       pointer and the read data, the ring sender and return, which only the
+       core reset clears
+     - the retiming flop alone sees the asynchronous assertion, and it has
+       the rest of its cycle to settle. The sender and return see ``empty``
+       and ``full`` change on an edge, so a frame that the sender takes is
+       sent whole and one that it does not take is lost whole.
+
+The ``clk`` side must be in reset before a ring pointer that the reset has
+changed can reach its compare. The ring side resets its pointers at the
+first ``ring_clk`` edge after the pin falls, and the new value takes at least
+two ``clk`` edges to pass the pointer synchronizer, while the retiming flop
+takes the reset at the first or second ``clk`` edge after the fall. The order
+holds while the ring side's reset reaches its pointers less than one ``clk``
+period ahead of the ``clk`` side's reset reaching the retiming flop. Both
+leave one AND gate and pass one synchronizer's clear, and on the routed top
+the ``clk`` side's reset reaches the retiming flop at most 192 ps after the
+pin at SS (run top-47), so the order holds whatever the ring side's delay. A
+plain two-stage synchronizer with synchronous assertion on ``clk`` would
+take one edge more and lose this order.
 
 Tile port budgets
 -----------------
@@ -1753,6 +1826,22 @@ These run in CI (``make check``) unless marked planned.
   must leave each chain after exactly its length (505 or 506 flops),
   inverted where the length is odd. A netlist with one broken link is
   refused (``make scan-shift-refuses``).
+- A reset window simulation of the top's synthesized netlist, with the
+  tiles in RTL (``make reset-window``, after ``make top-synth``). Our models
+  of the kit's flops and clock gates take an unknown when their input
+  changes in the 40 ps before a clock edge, except synchronizer stages,
+  which settle to a random 0 or 1. ``ring_clk`` runs at five ``clk`` periods,
+  and in 76 trials ``ring_rst_n`` falls 20 ps before each ``clk`` edge in
+  turn, from before the ring sender takes a frame to after its return is
+  pushed into the transmit FIFO. No register outside the synchronizers may
+  take an unknown, no unknown may reach a tile's ring port, tile 0 may take
+  only frames that the host sent, none twice, and a write sent after each
+  release must come back whole. The sweep must see the frame both lost and
+  sent, and its return both made and lost. A netlist built without the
+  retiming stage is refused (``make reset-window-refuses``). The model has
+  no wire or cell delays, so it shows only which registers a reset can
+  reach inside a setup window, and it sweeps neither ``rst_n`` nor the
+  phase of ``ring_clk``.
 
 These run in ``make signoff``, outside CI, on the routed levels:
 
@@ -1978,3 +2067,12 @@ second list, so the testbench's known misses are kept here.
        while jobs run.
    * - ``NUM_BEAMS``
      - Only 8 is simulated, since the bench may not override parameters.
+   * - output data at a reset edge
+     - Found by reading the reset crossings, not by a test. ``rpt_data`` and
+       ``ring_out_data`` reset together with their valid bits. A reset that
+       falls within a setup time of the edge at which the report queue
+       offers a new report, or the transmitter a new byte, can leave the
+       valid bit high for one more cycle with the data bits partly cleared,
+       so the receiver can take one corrupted report or byte (the last byte
+       of a frame completes it). The reset window simulation does not sweep
+       these edges.
