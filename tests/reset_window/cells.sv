@@ -182,6 +182,18 @@ module DFFHQNx2_ASAP7_75t_SL (output wire QN, input wire D, input wire CLK);
   prach_window_flop u_state (.CLK(CLK), .D(D), .RESETN(1'b1), .SETN(1'b1), .QN(QN));
 endmodule
 
+module DFFHQNx3_ASAP7_75t_R (output wire QN, input wire D, input wire CLK);
+  prach_window_flop u_state (.CLK(CLK), .D(D), .RESETN(1'b1), .SETN(1'b1), .QN(QN));
+endmodule
+
+module DFFHQNx3_ASAP7_75t_L (output wire QN, input wire D, input wire CLK);
+  prach_window_flop u_state (.CLK(CLK), .D(D), .RESETN(1'b1), .SETN(1'b1), .QN(QN));
+endmodule
+
+module DFFHQNx3_ASAP7_75t_SL (output wire QN, input wire D, input wire CLK);
+  prach_window_flop u_state (.CLK(CLK), .D(D), .RESETN(1'b1), .SETN(1'b1), .QN(QN));
+endmodule
+
 module DFFASRHQNx1_ASAP7_75t_R (output wire QN, input wire D, input wire RESETN, input wire SETN, input wire CLK);
   prach_window_flop u_state (.CLK(CLK), .D(D), .RESETN(RESETN), .SETN(SETN), .QN(QN));
 endmodule
@@ -195,5 +207,37 @@ module DFFASRHQNx1_ASAP7_75t_SL (output wire QN, input wire D, input wire RESETN
 endmodule
 
 module ICGx1_ASAP7_75t_R (output wire GCLK, input wire ENA, input wire SE, input wire CLK);
+  prach_window_gate u_state (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx1_ASAP7_75t_L (output wire GCLK, input wire ENA, input wire SE, input wire CLK);
+  prach_window_gate u_state (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx1_ASAP7_75t_SL (output wire GCLK, input wire ENA, input wire SE, input wire CLK);
+  prach_window_gate u_state (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx2_ASAP7_75t_R (output wire GCLK, input wire ENA, input wire SE, input wire CLK);
+  prach_window_gate u_state (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx2_ASAP7_75t_L (output wire GCLK, input wire ENA, input wire SE, input wire CLK);
+  prach_window_gate u_state (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx2_ASAP7_75t_SL (output wire GCLK, input wire ENA, input wire SE, input wire CLK);
+  prach_window_gate u_state (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx3_ASAP7_75t_R (output wire GCLK, input wire ENA, input wire SE, input wire CLK);
+  prach_window_gate u_state (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx3_ASAP7_75t_L (output wire GCLK, input wire ENA, input wire SE, input wire CLK);
+  prach_window_gate u_state (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx3_ASAP7_75t_SL (output wire GCLK, input wire ENA, input wire SE, input wire CLK);
   prach_window_gate u_state (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
 endmodule
