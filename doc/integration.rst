@@ -3,25 +3,26 @@ quinebaug-prach integration
 ===========================
 
 ``prach_top`` is delivered as one hard block in ASAP7 for a core clock of
-842 ps (1.1875 GHz) in release 2.0, and 941 ps (1.0625 GHz) in the earlier
-grade, from the same netlists. It holds eight placed copies of the hardened
+842 ps (1.1875 GHz) in releases 2.0 and 2.1, and 941 ps (1.0625 GHz) in the
+earlier grade, from the same netlists. It holds eight placed copies of the hardened
 ``prach_tile`` in two rows of four and the top's logic in a column at the
 west end, where all signal pins sit. The chip places it as a macro, brings
 two clocks, two resets and one supply pair to it, and connects four
 interfaces: the spectrum input and the report output on ``clk``, the
 register ring on ``ring_clk``, and scan.
 
-This is release 2.0 (commit ``057b712``), the faster grade. The tile is
+This is release 2.1 (commit ``d9330f2``) of the faster grade. The tile is
 timed at 800 ps and the top at 842 ps, which is therefore the block's clock:
 at 800 ps the top's report port leaves no window between setup and hold
-under the specification's budgets. Cycle behaviour and function at every
-port are those of release 1.3. The top's pins, pin order, outline and bump
-plan are unchanged, and so are the tile's pins and outline, so the chip's
-floorplan and wiring stay as they are. The tile and the top were signed off
-whole under the release bars in runs tile-25 and top-44, from one ``make
-signoff`` of a clean checkout (``runs/``, release 2.0 record). What changed
-for the chip is under Release 2.0 below; the rest of these notes holds for
-every release, with the latest figures where they moved.
+under the specification's budgets. Release 2.1 mends how the ring FIFOs take
+a reset and lays the top out again. The top's pins, pin order, outline and
+bump plan are unchanged, and so are the tile's pins and outline, so the
+chip's floorplan and wiring stay as they are. The tile and the top were
+signed off whole under the release bars in runs tile-27 and top-49, from
+one ``make signoff`` of a clean checkout (``runs/``, release 2.1 record).
+What changed for the chip is under Release 2.1 and Release 2.0 below; the
+rest of these notes holds for every release, with the latest figures where
+they moved.
 
 Release 1.0's figures, against its earlier sign-off runs tile-10 and top-09
 (same RTL, with the tile's scan chains threaded again by clock leaf after the
@@ -38,6 +39,50 @@ hold slack at FF         +11.6 ps    +5.5 ps     +11.0 ps    +11.5 ps
 =======================  ==========  ==========  ==========  ==========
 
 With eight tiles the block holds 243,734 cells (252,052 before).
+
+Release 2.1
+===========
+
+- Function and ports. Behaviour at the ports is release 2.0's, except under
+  a ring reset. The ring FIFOs' ``clk`` sides take their reset one ``clk``
+  edge after their synchronizer asserts, through a retiming flop, so a
+  ring reset no longer reaches the ring sender's and return's registers
+  between clock edges. A frame that the core side takes at the first rising
+  ``clk`` edge after ``ring_rst_n`` falls, or at the second when the fall is
+  within a setup time of the first, goes down the tile chain whole and is
+  served (*quinebaug-prach interface*, Resets during transfers). Release
+  2.0 could instead serve a corrupted or repeated frame there.
+- Layout. The tile's layout is release 2.0's (the same routed DEF). The
+  top's pins, die and tile places are release 2.0's, and its GDS, netlist,
+  SPEF and views are new.
+- Timing views. The top's Liberty views and resolved SDCs are new and must
+  replace release 2.0's. Its registers' mean ``clk`` insertion fell by
+  about 60 ps at SS, and the chip clocks its interface registers at the new
+  mean insertion.
+- Power. The block takes 278.3 mW at TT on the workload at 842 ps, 234.4 pJ
+  a cycle.
+
+======================================  ================  ================  ==========
+figure                                  release 2.0       release 2.1       runs
+======================================  ================  ================  ==========
+top cells, routed                       31,887            31,136            top-44, top-49
+top hold cells                          929               654               top-44, top-49
+setup slack at SS (sign-off)            +6.5 ps           +7.6 ps           top-44, top-49
+hold slack at FF (sign-off)             +9.4 ps           +10.1 ps          top-44, top-49
+skew across both levels, SS and FF      74.9, 40.5 ps     66.7, 32.3 ps     flat
+mean ``clk`` insertion of the top's     593.9, 441.3,     534.6, 399.8,     views
+registers, SS, TT, FF                   351.5 ps          320.3 ps
+mean ``ring_clk`` insertion, SS, TT,    145.7, 102.3,     148.3, 103.8,     views
+FF                                      77.8 ps           78.7 ps
+power at TT, in all                     278.8 mW          278.3 mW          top-44, top-49
+static drop at the top (worst rail)     1.02%             1.02%             top-44, top-49
+top scan chains 0 to 7                  5,141 to 5,155    5,141 to 5,156    top-44, top-49
+======================================  ================  ================  ==========
+
+The budgets' reference registers at SS are now
+``u_report_queue.g_entry[8].report[24]`` on ``clk`` and
+``u_rx_fifo.g_word[2].word[11]`` on ``ring_clk`` (views' clock reports of
+top-49).
 
 Release 2.0
 ===========
@@ -301,34 +346,34 @@ One tree from ``clk`` runs along the central channel. It drives the top's
 registers and the eight tile ``clk`` pins, and is balanced to the tiles'
 insertion (``max_clock_tree_path`` of 261 to 331 ps at SS over the input
 slew, from the tile's timing views). Arrival times from the block's pin in
-release 2.0, in ps:
+release 2.1, in ps:
 
 ==================================================  ================  ================  ================
 figure                                              SS                FF                run
 ==================================================  ================  ================  ================
-tile ``clk`` pins                                   357.2 to 364.3    209.2 to 218.1    top-44
-top registers on ``clk``                            583.9 to 661.5    343.3 to 381.0    top-44
-registers of both levels on ``clk``                 587.3 to 662.2    343.2 to 383.8    top-44, flat
-skew across both levels (limit 100 ps)              74.9              40.5              top-44, flat
-top registers on ``ring_clk``                       182.4 to 190.6    91.8 to 96.5      top-44
-mean insertion at the ``clk`` registers             593.9             351.5             top-44, views
-mean insertion at the ``ring_clk`` registers        145.7             77.8              top-44, views
+tile ``clk`` pins                                   303.3 to 314.9    185.2 to 194.4    top-49
+top registers on ``clk``                            535.3 to 603.2    315.1 to 345.8    top-49
+registers of both levels on ``clk``                 537.3 to 604.0    316.6 to 348.9    top-49, flat
+skew across both levels (limit 100 ps)              66.7              32.3              top-49, flat
+top registers on ``ring_clk``, early to late        132.2 to 172.9    70.1 to 88.0      top-49, views
+mean insertion at the ``clk`` registers             534.6             320.3             top-49, views
+mean insertion at the ``ring_clk`` registers        148.3             78.7              top-49, views
 ==================================================  ================  ================  ================
 
-The first five rows come from the routed top's own extraction, the flat rows
-from sign-off's extraction of both levels, and the last two from the views'
-clock reports of the package
+The first two rows come from the routed top's own extraction, the flat rows
+from sign-off's extraction of both levels, and the last three from the
+views' clock reports of the package
 (``prach_top/prach_top_{slow,typical,fast}.clock.rpt``), which also name the
 budgets' reference register and give the early and late arrival at each tile
-pin. At TT the mean insertion is 443.9 ps on ``clk`` and 102.0 ps on
-``ring_clk``. The skew across both levels leaves 28.6 ps of the 100 ps limit
+pin. At TT the mean insertion is 399.8 ps on ``clk`` and 103.8 ps on
+``ring_clk``. The skew across both levels leaves 33.3 ps of the 100 ps limit
 at SS. The root list's two buffer copies hang one buffer above the committed
 list's gate (*quinebaug-prach detector specification*, Top clock tree).
 
 The I/O budgets count from the mean arrival of each clock at the block's
 port registers, not from its pin. The chip therefore clocks its interface
-registers at the block's pin time plus that mean insertion (597.2 ps at SS
-on ``clk`` in release 2.0, 547.1 ps in release 1.3). A chip register clocked later than the
+registers at the block's pin time plus that mean insertion (534.6 ps at SS
+on ``clk`` in release 2.1, 597.2 ps in release 2.0). A chip register clocked later than the
 mean takes the difference out of its budget below. One clocked earlier needs
 at least the difference as minimum delay on its path, because the block's
 minimum delays are 0. Skew inside the block, across both levels, needs nothing from the
@@ -405,10 +450,10 @@ both, resets               ``rst_n``, ``ring_rst_n`` to their synchronizers    n
 On ``clk`` an input thus leaves the block 842 - 28 - 420 = 394 ps to its
 first register, and an output is due 842 - 28 - 470 = 344 ps after the
 clock (493 and 443 ps at 941 ps). All port paths meet their budgets. In
-release 2.0 the report handshake is again the top's tightest port: run
-top-44 reads +6.5 ps of setup at SS and +9.4 ps of hold at FF, both on
-``rpt_ready`` into the report queue's output stage (top-33: +9.4 and
-+7.9 ps). At 800 ps that port
+release 2.1 the report handshake is again the top's tightest port: run
+top-49 reads +7.6 ps of setup at SS and +10.1 ps of hold at FF, both on
+``rpt_ready`` into the report queue's output stage (release 2.0's top-44:
++6.5 and +9.4 ps). At 800 ps that port
 leaves no window between setup and hold, which is why the block runs at
 842 ps. Release 1.1's run eco1-09 reads a
 worst slack of +16.4 ps of setup at SS, on a path inside the new mask logic,
@@ -522,14 +567,14 @@ chain crosses between the clocks.
 =======  ============  ===============================================  ===================  ======
 chain    clock         route                                            length (flops)       run
 =======  ============  ===============================================  ===================  ======
-0 to 7   ``clk``       ``scan_in[k]``, tiles 0 to 7 (505 or 506 flops   5,141 to 5,155       top-44
+0 to 7   ``clk``       ``scan_in[k]``, tiles 0 to 7 (505 or 506 flops   5,141 to 5,156       top-49
                        each), top band, ``scan_out[k]``
-8        ``ring_clk``  ``scan_in[8]``, top ``ring_clk`` flops,          268                  top-44
+8        ``ring_clk``  ``scan_in[8]``, top ``ring_clk`` flops,          268                  top-49
                        ``scan_out[8]``
 =======  ============  ===============================================  ===================  ======
 
 Shift runs with ``scan_en`` at 1 and both clocks at 100 MHz, so the longest
-chain loads in 5,155 cycles (51.6 us). ``scan_en`` is also the test enable
+chain loads in 5,156 cycles (51.6 us). ``scan_en`` is also the test enable
 of all clock gates, which opens them in shift. Capture runs with
 ``scan_en`` at 0 at or below the functional rate, which the ``func``
 timing covers. Inside the block ``scan_en`` reaches the tiles through a
@@ -568,10 +613,11 @@ other SRAM, 16 mW a tile and 128 mW for the block. Without it the workload
 draws about 16.2 mW a tile and 136 mW in all. The top logic figure is the
 total less eight tiles.
 
-In release 2.0 a tile draws 33.65 mW at 800 ps (tile-25) and the block
-278.76 mW in all (top-44), so the top's logic takes about 9.6 mW. The static
+In release 2.1 a tile draws 33.65 mW at 800 ps (tile-27) and the block
+278.34 mW in all (top-49), so the top's logic takes about 9.1 mW. The static
 drop is 0.21% in the tile and 1.02% at the top on the worst rail, 1.23% in
-all, which leaves the chip 1.77% of the 3% limit.
+all, which leaves the chip 1.77% of the 3% limit (release 2.0: 278.76 mW in
+all, the same drops).
 
 In release 1.0's run a tile draws 32.164 mW (tile-13) and the block
 264.3 mW in all (top-12), against 32.175 mW and 264.4 mW in tile-10 and

@@ -12,9 +12,9 @@ and the top searches the sum in each preamble's window and its Doppler images
 and sends detection reports to the L1 controller.
 
 The block is built in ASAP7 for a core clock of 1.25 GHz (800 ps). The tile
-meets 800 ps, and the top meets 842 ps (1.1875 GHz), the clock of release 2.0,
-because its report port misses 800 ps. The same netlists also serve the
-1.0625 GHz grade (941 ps) of earlier releases. It has
+meets 800 ps, and the top meets 842 ps (1.1875 GHz), the clock of releases
+2.0 and 2.1, because its report port misses 800 ps. The same netlists also
+serve the 1.0625 GHz grade (941 ps) of earlier releases. It has
 two levels, one tile layout placed ``NUM_BEAMS`` times and the top around it.
 What is seen at the ports and registers is specified in the interface
 specification (``doc/interface.rst``). This document covers the arithmetic,
@@ -1105,12 +1105,12 @@ Top clock tree
 One tree from ``clk`` drives the top's registers and the eight tile ``clk``
 pins in the central channel. The tree builder takes each tile pin as a sink
 with the insertion delay of the tile's timing view (``max_clock_tree_path``,
-261 to 331 ps at SS over the input slew), so it reaches the tile pins at 357
-to 364 ps and the top's registers at 584 to 662 ps at SS (209 to 218 and 343
-to 381 ps at FF, run top-44). The tiles' registers then sit at about 594 to
-631 ps, inside the top's range, and the flat timing measures the skew across
-both levels (74.9 ps at SS, 40.5 ps at FF). The root list copies are the
-top's earliest registers, 27.6 ps ahead of the committed list at SS.
+261 to 331 ps at SS over the input slew), so it reaches the tile pins at 303
+to 315 ps and the top's registers at 535 to 603 ps at SS (185 to 194 and 315
+to 346 ps at FF, run top-49). The tiles' registers then sit at about 543 to
+582 ps, inside the top's range, and the flat timing measures the skew across
+both levels (66.7 ps at SS, 32.3 ps at FF). The root list copies lead the
+committed list by 19.0 ps at SS and 8.8 ps at FF.
 
 One change follows the tree. The two buffer copies of the root list load
 the committed list with no logic between them, so their gates must be
@@ -1357,7 +1357,7 @@ each level's extracted SPEF, every tile instance under its own path), setup
 at SS and hold at FF, in ps. The abutted column is the worst of the six hops
 0-1, 1-2, 2-3, 4-5, 5-6 and 6-7. Tile 7's spectrum and root outputs are left
 open by the top. The figures at 941 ps of release 1.0 (run top-08) are in the
-records of that release; the table below is that of release 2.0's layouts.
+records of that release; the table below is that of release 2.1's layouts.
 
 .. list-table::
    :header-rows: 1
@@ -1371,49 +1371,49 @@ records of that release; the table below is that of release 2.0's layouts.
      - 7 to the search
    * - spectrum
      - 450, 0 / 470, -60
-     - 320.6 / 83.9
-     - 331.3 / 86.6
-     - 235.4 / 125.2
+     - 359.3 / 74.8
+     - 332.6 / 81.0
+     - 253.0 / 124.2
      - open
    * - root
      - 450, 0 / 470, -60
-     - 279.4 / 105.3
-     - 316.4 / 86.1
-     - 174.3 / 120.1
+     - 280.5 / 86.6
+     - 317.7 / 80.5
+     - 189.5 / 117.1
      - open
    * - sum
      - 450, 0 / 470, -60
-     - 203.3 / 147.0
-     - 242.2 / 76.5
-     - 220.3 / 118.0
-     - 425.8 / 23.3
+     - 265.3 / 121.1
+     - 235.0 / 71.7
+     - 222.8 / 124.6
+     - 379.9 / 23.5
    * - ring
      - 450, 0 / 470, -60
-     - 306.2 / 95.5
-     - 328.7 / 82.4
-     - 303.2 / 106.6
-     - 462.2 / 20.3
+     - 330.4 / 86.2
+     - 328.4 / 76.8
+     - 311.3 / 106.6
+     - 423.8 / 27.3
    * - control
      - 450, 0 / 470, -60
-     - 382.9 / 113.1
-     - 319.6 / 85.8
-     - 318.3 / 108.1
-     - 453.7 / 56.9
+     - 422.4 / 94.4
+     - 330.0 / 80.3
+     - 327.0 / 112.1
+     - 441.5 / 67.0
    * - scan
      - 450, 0 / 470, -60
-     - 45.4 / 18.1
-     - 287.3 / 81.0
-     - 287.1 / 111.9
-     - 462.8 / 15.2
+     - 30.1 / 18.5
+     - 285.4 / 75.5
+     - 303.2 / 110.6
+     - 432.9 / 17.5
 
-The flat run is at the release's clock of 842 ps (run top-31 over the tile
-of tile-23, both extracted by sign-off), so each setup figure would read
+The flat run is at the release's clock of 842 ps (run top-49 over the tile
+of tile-27, both extracted by sign-off), so each setup figure would read
 42 ps less at 800 ps. The tightest hop is the top's scan input into tile 0,
-+45.4 ps setup and +18.1 ps hold, and then the U-turn's root bus at
-+174.3 ps. Inside each tile the flat run gives +64.6 ps of setup and
-+13.6 ps of hold, and inside the top +10.3 and +7.5 ps. Core skew across
-both levels is 71.4 ps at SS and 38.5 ps at FF (limit 100 ps), over 41,197
-registers.
++30.1 ps setup and +18.5 ps hold, and then the U-turn's root bus at
++189.5 ps. The least hold is tile 7's scan output into the top, +17.5 ps.
+Inside each tile the flat run gives +64.6 ps of setup and +13.6 ps of hold,
+and inside the top +8.8 and +9.2 ps. Core skew across both levels is
+66.7 ps at SS and 32.3 ps at FF (limit 100 ps), over 41,198 registers.
 
 A change inside the tile is judged against the tile's own sign-off, not the
 flat run. The flat run's timer takes tied inputs of one cell as switching

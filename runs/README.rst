@@ -103,6 +103,13 @@ tile-24  prach_tile  release run at 4fdc69b, SIGNOFF PASS   +22.7   0       +12.
 top-33   prach_top   release run at 4fdc69b, SIGNOFF PASS   +9.4    0       +7.9    0           0           842 ps, 278.75 mW, flat skew 71.4 ps    `release_2_0.rst`_
 tile-25  prach_tile  release run at 057b712, SIGNOFF PASS   +22.7   0       +12.1   0           0           800 ps, 33.65 mW, 54.1%                 `release_2_0.rst`_
 top-44   prach_top   release run at 057b712, SIGNOFF PASS   +6.5    0       +9.4    0           0           842 ps, 278.76 mW, 929 hold cells       `release_2_0.rst`_
+top-45   prach_top   retiming flop, flow of release 2.0     +3.5    0       -4.0    0           0           sign-off; 9 rpt_ready ends fail hold    `release_2_1.rst`_
+top-46   prach_top   hold pass with SLVT buffers, gates     +2.2    0       +6.7    0           0           sign-off; port skew 46.9 ps fails       `release_2_1.rst`_
+top-47   prach_top   copies one tree level lower            +7.6    0       +10.1   0           0           sign-off slack, clocks; 654 hold cells  `release_2_1.rst`_
+tile-26  prach_tile  release run at 48132f4, SIGNOFF PASS   +22.7   0       +12.1   0           0           800 ps, 33.65 mW, as tile-25            `release_2_1.rst`_
+top-48   prach_top   release run at 48132f4, SIGNOFF PASS   +7.6    0       +10.1   0           0           reset window model missing, FAIL        `release_2_1.rst`_
+tile-27  prach_tile  release run at d9330f2, SIGNOFF PASS   +22.7   0       +12.1   0           0           800 ps, 33.65 mW, as tile-25            `release_2_1.rst`_
+top-49   prach_top   release run at d9330f2, SIGNOFF PASS   +7.6    0       +10.1   0           0           842 ps, 278.34 mW, 654 hold cells       `release_2_1.rst`_
 =======  ==========  =====================================  ======  ======  ======  ==========  ==========  ======================================  =========================
 
 .. _power_1_2_trials.rst: power_1_2_trials.rst
@@ -111,6 +118,7 @@ top-44   prach_top   release run at 057b712, SIGNOFF PASS   +6.5    0       +9.4
 .. _release_1_3.rst: release_1_3.rst
 .. _grade_2_0.rst: grade_2_0.rst
 .. _release_2_0.rst: release_2_0.rst
+.. _release_2_1.rst: release_2_1.rst
 .. _tile_01_outline.rst: tile_01_outline.rst
 .. _tile_03_placed.rst: tile_03_placed.rst
 .. _tile_04_faults.rst: tile_04_faults.rst
