@@ -14,7 +14,6 @@
     "rtl/prach_fft_twiddle_mult.sv",
     "rtl/prach_leak_limit.sv",
     "rtl/prach_report_queue.sv",
-    "rtl/prach_reset_retime.sv",
     "rtl/prach_reset_sync.sv",
     "rtl/prach_ring_rx.sv",
     "rtl/prach_ring_tx.sv",

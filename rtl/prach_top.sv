@@ -44,7 +44,6 @@ module prach_top
   logic core_rst;
   logic either_rst_n;
   logic fifo_core_rst_n;
-  logic fifo_core_rst_async;
   logic fifo_core_rst;
   logic fifo_ring_rst_n;
   logic fifo_ring_rst;
@@ -69,20 +68,9 @@ module prach_top
     .rst_n       (fifo_ring_rst_n)
   );
 
-  assign core_rst            = !core_rst_n;
-  assign fifo_core_rst_async = !fifo_core_rst_n;
-  assign fifo_ring_rst       = !fifo_ring_rst_n;
-
-  // The ring sender and return are cleared only by the core reset, so the
-  // FIFOs' clk sides take their reset again on a clk edge and never assert it
-  // inside those registers' setup window. The synchronizer before the stage
-  // still asserts at once, which puts the clk side in reset before the ring
-  // side's pointer reset can pass the pointer synchronizer.
-  prach_reset_retime u_fifo_core_reset_retime (
-    .clk     (clk),
-    .rst_in  (fifo_core_rst_async),
-    .rst_out (fifo_core_rst)
-  );
+  assign core_rst      = !core_rst_n;
+  assign fifo_core_rst = !fifo_core_rst_n;
+  assign fifo_ring_rst = !fifo_ring_rst_n;
 
   // CHAIN READY
   logic chain_ready;

@@ -56,7 +56,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-reason = "outside pins: rst_n clears the core's synchronizer on clk, and through an AND both pins clear the ring FIFOs' synchronizers on clk and ring_clk. Each synchronizer asserts at once and releases after two edges of its clock. The core and ring_clk resets reach at once only logic that they reset. The FIFOs' clk-side reset passes a retiming flop first, so that the ring sender and return, which only the core reset clears, see it change on a clock edge"
+reason = "outside pins: rst_n clears the first stage of the core's synchronizer on clk, and through an AND both pins clear the first stages of the ring FIFOs' synchronizers on clk and ring_clk. The second stage takes the clear on the next edge of its clock and the release on the second, so every register behind a synchronizer, a port register or one that only another reset clears, sees its reset change on a clock edge"
 
 [[crossing]]
 scheme = "synchroniser"
