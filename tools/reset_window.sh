@@ -2,7 +2,7 @@
 set -uo pipefail
 netlist=$1
 work=$2
-retime=${3:-rtl/prach_reset_retime.sv}
+sync=${3:-rtl/prach_reset_sync.sv}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 limit=${RESET_WINDOW_SECONDS:-300}
 threads=${RESET_WINDOW_THREADS:-4}
@@ -13,7 +13,7 @@ fail() {
 }
 
 test -s "$netlist" || fail "no top netlist $netlist"
-test -s "$retime" || fail "no retime wrapper $retime"
+test -s "$sync" || fail "no reset synchronizer $sync"
 tile=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/prach_tile.json) \
   || fail "no file list in designs/prach_tile.json"
 test -n "$tile" || fail "designs/prach_tile.json names no files"
@@ -41,18 +41,22 @@ for kind in AO OA SIMPLE INVBUF; do
   done
 done
 
-# SWEEP
+# SWEEPS
+# RESET_WINDOW_SWEEP=chain, report or ring_out runs one sweep alone, which is never a pass.
 log=$work/reset_window.log
 start=$SECONDS
 timeout "$limit" poppy sim -nospecify --threads "$threads" --top prach_reset_window_tb --seed 1 \
   tests/reset_window/cells.sv tests/reset_window/prach_reset_window_tb.sv "$netlist" $tile \
-  $(printf -- '-v %s ' "$work"/cells/*.v) > "$log" 2>&1
+  $(printf -- '-v %s ' "$work"/cells/*.v) ${RESET_WINDOW_SWEEP:+"+sweep=$RESET_WINDOW_SWEEP"} > "$log" 2>&1
 status=$?
-grep -E '^trial [0-9]+: ' "$log" | grep -vE ': fall at |: FAIL, both' | head -60
-grep -E '^(calibration|coverage)|edge\)$|RESET WINDOW (PASS|FAIL)' "$log"
-echo "sweep: $((SECONDS - start)) s"
+grep -E '^[a-z_]+/[a-z_]+ trial -?[0-9]+: ' "$log" \
+  | grep -vE '^ring_rst_n/chain trial [0-9]+: fall at .*[a-z]$|: FAIL, both|: window unknown in |more registers' | head -80
+grep -E '^[a-z_]+/[a-z_]+ trial -?[0-9]+: window unknown in ' "$log" | head -20
+grep -E '^[a-z_]+/[a-z_]+ (calibration|coverage)|^summary: |RESET WINDOW (PASS|FAIL|PARTIAL)' "$log"
+echo "sweeps: $((SECONDS - start)) s"
 ((status == 124)) && fail "poppy stopped after $limit s (log $log)"
-grep -q 'RESET WINDOW FAIL' "$log" && fail "the sweep failed (log $log)"
+grep -q 'RESET WINDOW FAIL' "$log" && fail "a sweep failed (log $log)"
 ((status == 0)) || { tail -20 "$log"; fail "poppy exited $status (log $log)"; }
+grep -q '^RESET WINDOW PARTIAL' "$log" && fail "only the ${RESET_WINDOW_SWEEP:-} sweep ran, which is no pass"
 grep -q '^RESET WINDOW PASS' "$log" || fail "no verdict in $log"
-echo "reset window: PASS on $netlist built with $retime"
+echo "reset window: PASS on $netlist built with $sync"
