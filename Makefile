@@ -274,29 +274,39 @@ four-state-refuses:
 	grep -E '^[a-z_]+: unknown in [0-9]+ cycles' $(OWN_BUILD)/four_state_bad.log
 
 # RESET WINDOW
-# The top's netlist with a ring reset that falls 20 ps before each clk edge in turn. Run after 'make top-synth'.
+# The top's netlist with a reset pin that falls 20 ps before chosen clk or ring_clk edges. Run after 'make top-synth'.
 RESET_WINDOW_NETLIST ?= $(TOP_BUILD)/synth.v
-RESET_WINDOW_BAD = tests/cases/reset_window_no_retime/prach_reset_retime.sv
-RESET_WINDOW_FAULT = ^trial [0-9]+: (unknown at tile [0-9]+ west port|window unknown in .*u_ring_(send|return)\.)
+RESET_WINDOW_BAD = tests/cases/reset_window_async_sync/prach_reset_sync.sv
+
+# Faults that the bad synchronizer must show, one for each sweep
+RESET_WINDOW_FAULT = chain report ring_out_ring ring_out_core
+RESET_WINDOW_FAULT.chain = ^ring_rst_n/chain trial [0-9]+: (unknown at tile [0-9]+ west port|window unknown in .*u_ring_(send|return)\.)
+RESET_WINDOW_FAULT.report = ^rst_n/report trial [0-9]+: unknown on rpt at
+RESET_WINDOW_FAULT.ring_out_ring = ^ring_rst_n/ring_out trial [0-9]+: unknown on ring_out at
+RESET_WINDOW_FAULT.ring_out_core = ^rst_n/ring_out trial [0-9]+: unknown on ring_out at
 
 .PHONY: reset-window reset-window-refuses
 
-# No register of the ring sender or return, and no byte on the chain, may take an unknown from the window.
+# No port, tile ring port or register outside the synchronizers may take an unknown, and rpt_* and ring_out_*
+# must stop at the edges that the interface specification gives.
 reset-window:
 	$(RUN_RESET_WINDOW) $(RESET_WINDOW_NETLIST) $(OWN_BUILD)/reset_window
 
-# The top built without the retiming stage must put an unknown on the chain or into the sender or return.
+# The top built with a synchronizer that clears both stages at once must fail every sweep at its port or on the
+# chain.
 reset-window-refuses:
 	@mkdir -p $(OWN_BUILD)/reset_window_bad
 	@rm -f $(OWN_BUILD)/reset_window_bad/synth.v $(OWN_BUILD)/reset_window_bad/reset_window.log
 	$(TOP_SYNTH) $(OWN_BUILD)/reset_window_bad $(NUM_BEAMS) none \
-	  $(filter-out rtl/prach_reset_retime.sv,$(TOP_RTL)) $(RESET_WINDOW_BAD) \
+	  $(filter-out rtl/prach_reset_sync.sv,$(TOP_RTL)) $(RESET_WINDOW_BAD) \
 	  > $(OWN_BUILD)/reset_window_bad/synth.log 2>&1 || (tail -20 $(OWN_BUILD)/reset_window_bad/synth.log; exit 1)
 	@if $(RUN_RESET_WINDOW) $(OWN_BUILD)/reset_window_bad/synth.v $(OWN_BUILD)/reset_window_bad $(RESET_WINDOW_BAD) \
 	    > $(OWN_BUILD)/reset_window_bad.log 2>&1; then \
-	  cat $(OWN_BUILD)/reset_window_bad.log; echo "the netlist without the retiming stage was accepted"; exit 1; fi
-	grep -E '$(RESET_WINDOW_FAULT)' $(OWN_BUILD)/reset_window_bad/reset_window.log | head -20
-	grep -qE '$(RESET_WINDOW_FAULT)' $(OWN_BUILD)/reset_window_bad/reset_window.log
+	  cat $(OWN_BUILD)/reset_window_bad.log; echo "the netlist with the bad synchronizer was accepted"; exit 1; fi
+	@missing=0; $(foreach fault,$(RESET_WINDOW_FAULT), \
+	  grep -E '$(RESET_WINDOW_FAULT.$(fault))' $(OWN_BUILD)/reset_window_bad/reset_window.log | head -4 | grep . \
+	    || { echo "no $(fault) fault in $(OWN_BUILD)/reset_window_bad/reset_window.log"; missing=1; };) \
+	exit $$missing
 
 # Every chain of the placed tile must shift a pattern through in exactly its length. Run after 'make tile'.
 scan-shift:

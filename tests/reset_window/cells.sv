@@ -10,6 +10,7 @@ package prach_window_pkg;
   } hit_t;
 
   hit_t hits [$];                            // registers that took X from the window
+  hit_t settles [$];                         // synchronizer stages that settled from the window
   int   settled = 0;
 
   function automatic bit contains(string text, string part);
@@ -97,6 +98,7 @@ module prach_window_flop (
     end else if (stage) begin
       next = 1'($urandom % 2);
       settled++;
+      settles.push_back('{path, now});
       $display("settle: %s took %b at %0t", path, next, now);
     end else begin
       next = 1'bx;

@@ -16,7 +16,6 @@ package prach_ring_watch_pkg;
   } frame_t;
 
   bit       watching = 1'b0;
-  int       trial = -1;
   int       last_tile = 7;
   unknown_t unknowns [$];                    // tile ports with an unknown control bit or byte
   frame_t   entered [$];                     // frames taken by tile 0, at their first byte
@@ -53,8 +52,7 @@ module prach_ring_watch (
       if (tile_id === 3'd0 && west_valid === 1'b1) begin
         if (west_first === 1'b1) begin
           if (west_count != 0)
-            strays.push_back($sformatf("trial %0d: tile 0 took a frame cut after %0d bytes at %0t", trial,
-                                       west_count, $time));
+            strays.push_back($sformatf("tile 0 took a frame cut after %0d bytes at %0t", west_count, $time));
           west_count = 1;
           west_frame = {west_data, 24'd0};
           west_start = $time;
@@ -62,16 +60,14 @@ module prach_ring_watch (
           west_frame[31 - 8 * west_count -: 8] = west_data;
           west_count++;
         end else begin
-          strays.push_back($sformatf("trial %0d: tile 0 took byte %h outside a frame at %0t", trial, west_data,
-                                     $time));
+          strays.push_back($sformatf("tile 0 took byte %h outside a frame at %0t", west_data, $time));
         end
         if (west_count == 4) begin
           entered.push_back('{west_frame, west_start});
           west_count = 0;
         end
       end else if (tile_id === 3'd0 && west_count != 0 && west_valid === 1'b0) begin
-        strays.push_back($sformatf("trial %0d: tile 0 took a frame cut after %0d bytes at %0t", trial, west_count,
-                                   $time));
+        strays.push_back($sformatf("tile 0 took a frame cut after %0d bytes at %0t", west_count, $time));
         west_count = 0;
       end
 
@@ -106,25 +102,42 @@ module prach_reset_window_tb;
 
   localparam int NUM_BEAMS         = 8;
   localparam int CLK_PERIOD        = 842;                  // ps
+  localparam int CLK_PHASE         = CLK_PERIOD / 2;       // first rising clk edge
   localparam int RING_PERIOD       = 5 * CLK_PERIOD;       // 4,210 ps, under the ring's 250 MHz
   localparam int RING_PHASE        = CLK_PERIOD;           // first rising ring_clk edge, half a clk period off clk
   localparam int DRIVE_DELAY       = RING_PERIOD / 2 + CLK_PERIOD / 2;  // midway between two clk edges
-  localparam int LEAD              = 20;                   // ring_rst_n falls this long before a clk edge
+  localparam int LEAD              = 20;                   // a reset falls this long before the chosen edge
   localparam int CORE_RESET_CYCLES = 64;
   localparam int RING_RESET_CYCLES = 4;
-  localparam int RETURN_BOUND      = 40;                   // ring_clk cycles from a probe's last byte to its return
+  localparam int RETURN_BOUND      = 40;                   // ring_clk cycles from a frame's last byte to its return
   localparam int SEND_TO_CHAIN     = 5;                    // clk edges from the sender's pop to tile 0 taking byte 0
   localparam int CHAIN_TO_PUSH     = 1;                    // clk edges from the return taking byte 3 to its push
+  localparam int BLOCK             = 839;                  // samples of one beam
+  localparam int JOB_BOUND         = 12000;                // clk cycles from the last sample to the job's reports
+  localparam int REPORT_TAIL       = 64;                   // clk cycles without a report that end the job
+  localparam int LAUNCH_BEFORE     = 3;                    // ring_clk edges swept before the return's first byte
+  localparam int LAUNCH_AFTER      = 2;                    // and after its last
   localparam int SHOWN             = 8;                    // lines of one kind shown a trial
   localparam int SHOWN_REGISTERS   = 32;
 
-  // Trials k = 0 to TRIALS - 1 put the fall before clk edge k after the reference edge.
-  parameter int TRIALS = 76;
+  localparam logic [31:0] INFO_READ   = 32'h080a_0000;
+  localparam logic [31:0] INFO_RETURN = 32'h480a_0000 | 32'(NUM_BEAMS);
+
+  // Chain trials k = 0 to TRIALS - 1 put the fall before clk edge k after the reference edge.
+  parameter int    TRIALS    = 76;
+  parameter string CASE_PATH = "tests/cases/image_windows";
 
   logic        clk = 1'b0;
   logic        ring_clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        ring_rst_n = 1'b0;
+  logic        spec_valid = 1'b0;
+  logic        spec_first = 1'b0;
+  logic [2:0]  spec_beam = '0;
+  logic [1:0]  spec_occasion = '0;
+  logic [15:0] spec_i = '0;
+  logic [15:0] spec_q = '0;
+  logic        rpt_ready = 1'b1;
   logic        ring_in_valid = 1'b0;
   logic [7:0]  ring_in_data = '0;
   wire         rpt_valid;
@@ -148,7 +161,8 @@ module prach_reset_window_tb;
     end
   end
 
-  // Ring inputs change at this event, 1,684 ps before the ring_clk edge that takes them.
+  // Ring inputs and reset releases change at this event, 1,684 ps before the ring_clk edge that takes
+  // them and midway between two clk edges.
   event ring_slot;
   always @(posedge ring_clk) begin
     #DRIVE_DELAY;
@@ -160,15 +174,15 @@ module prach_reset_window_tb;
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
-    .spec_valid     (1'b0),
-    .spec_first     (1'b0),
-    .spec_beam      (3'd0),
-    .spec_occasion  (2'd0),
-    .spec_i         (16'd0),
-    .spec_q         (16'd0),
+    .spec_valid     (spec_valid),
+    .spec_first     (spec_first),
+    .spec_beam      (spec_beam),
+    .spec_occasion  (spec_occasion),
+    .spec_i         (spec_i),
+    .spec_q         (spec_q),
     .rpt_valid      (rpt_valid),
     .rpt_data       (rpt_data),
-    .rpt_ready      (1'b1),
+    .rpt_ready      (rpt_ready),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
@@ -178,29 +192,61 @@ module prach_reset_window_tb;
     .scan_out       (scan_out)
   );
 
+  // EDGES
+  function automatic longint floor_div(longint value, longint divisor);
+    return (value >= 0) ? value / divisor : -((-value + divisor - 1) / divisor);
+  endfunction
+
+  // The port registers behind a synchronizer take a reset that fell at `fall` on the second edge of
+  // their clock after it, or on the third when the fall is inside the setup window of the first.
+  function automatic longint second_edge(longint fall, longint phase, longint period);
+    return phase + (floor_div(fall - phase, period) + 2) * period;
+  endfunction
+
+  function automatic longint cut_edge(longint fall, longint phase, longint period);
+    longint second = second_edge(fall, phase, period);
+    return (second - period - fall <= SETUP) ? second + period : second;
+  endfunction
+
+  // Faults are shown with the edge that they are nearest, counted from the edge of the current sweep.
+  longint edge_zero = 0;
+  longint edge_period = CLK_PERIOD;
+
+  function automatic int edge_of(longint at);
+    return int'(floor_div(at - edge_zero + edge_period / 2, edge_period));
+  endfunction
+
   // RING OUTPUT
   // A byte launched on one ring_clk edge is taken on the next, as the host does.
   typedef struct {
-    int     bytes;
-    longint at;
+    int          bytes;
+    logic [31:0] frame;                      // the last four bytes, the latest in bits 7:0
+    longint      first_at;                   // edge that took the first byte
+    longint      end_at;                     // edge that found valid low after the last
   } run_t;
 
-  logic [31:0] returned [$];
-  run_t        short_runs [$];
-  string       out_faults [$];
+  typedef struct {
+    string  port;
+    string  value;
+    longint at;
+  } port_fault_t;
+
+  run_t        runs [$];
+  port_fault_t port_faults [$];
   int          out_count = 0;
   logic [31:0] out_frame;
+  longint      out_first;
 
   always @(posedge ring_clk) begin
     if (watching) begin
       if ($isunknown(ring_out_valid) || (ring_out_valid !== 1'b0 && $isunknown(ring_out_data))) begin
-        out_faults.push_back($sformatf("ring_out valid %b data %h at %0t", ring_out_valid, ring_out_data, $time));
+        port_faults.push_back('{"ring_out", $sformatf("valid %b data %h", ring_out_valid, ring_out_data), $time});
       end else if (ring_out_valid) begin
+        if (out_count == 0) out_first = $time;
         out_frame = {out_frame[23:0], ring_out_data};
         out_count++;
       end else if (out_count != 0) begin
-        if (out_count == 4) returned.push_back(out_frame);
-        else short_runs.push_back('{out_count, $time});
+        runs.push_back('{out_count, out_frame, out_first, $time});
         out_count = 0;
       end
     end else begin
@@ -208,9 +254,27 @@ module prach_reset_window_tb;
     end
   end
 
+  // REPORT OUTPUT
+  // The L1 controller takes rpt_* at every clk edge, with rpt_ready held high.
+  typedef struct {
+    logic [39:0] data;
+    longint      at;
+  } report_t;
+
+  report_t taken [$];
+
+  always @(posedge clk) begin
+    if (watching) begin
+      if ($isunknown(rpt_valid) || (rpt_valid !== 1'b0 && $isunknown(rpt_data)))
+        port_faults.push_back('{"rpt", $sformatf("valid %b data %h", rpt_valid, rpt_data), $time});
+      else if (rpt_valid && rpt_ready)
+        taken.push_back('{rpt_data, $time});
+    end
+  end
+
   // HOST
   longint reference;                         // ring_clk edge that takes a frame's last byte
-  longint victim_reference;                  // the same for the victim of the current trial
+  longint released;                          // last release of a reset pin
 
   task automatic send(logic [31:0] frame);
     for (int index = 0; index < 4; index++) begin
@@ -227,8 +291,20 @@ module prach_reset_window_tb;
     ring_in_data  = 8'd0;
   endtask
 
-  // Both resets at their minimum lengths, then the wait for the chain and the ring receiver. The
-  // chain is not watched meanwhile, since the unknowns of a failed trial take a while to clear.
+  function automatic bit returned(logic [31:0] frame);
+    foreach (runs[index])
+      if (runs[index].bytes == 4 && runs[index].frame === frame) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Waits until the frame is back or the bound has passed, then for the ring to settle.
+  task automatic wait_return(logic [31:0] frame);
+    for (int cycle = 0; cycle < RETURN_BOUND && !returned(frame); cycle++) @(posedge ring_clk);
+    repeat (2) @(posedge ring_clk);
+  endtask
+
+  // Both resets at their minimum lengths, then the wait for the chain and the ring receiver. Nothing is
+  // watched meanwhile, since the unknowns of a failed trial take a while to clear.
   task automatic reset_all();
     watching = 1'b0;
     @(ring_slot);
@@ -238,58 +314,118 @@ module prach_reset_window_tb;
     @(ring_slot);
     rst_n      = 1'b1;
     ring_rst_n = 1'b1;
+    released   = $time;
     repeat (2 * NUM_BEAMS + 4) @(posedge clk);
     repeat (RING_RESET_CYCLES) @(posedge ring_clk);
     watching = 1'b1;
   endtask
 
-  function automatic logic [31:0] victim(int k);
-    return {8'h0f, 8'(k), 8'h5a, 8'(k)};
-  endfunction
+  // One pin falls at `fall` and rises at its minimum length, after which the ring takes frames again.
+  task automatic pulse(bit core, longint fall);
+    #(fall - $time);
+    if (core) rst_n = 1'b0;
+    else ring_rst_n = 1'b0;
+    #((core ? CORE_RESET_CYCLES * CLK_PERIOD : RING_RESET_CYCLES * RING_PERIOD) - ($time - fall));
+    @(ring_slot);
+    rst_n      = 1'b1;
+    ring_rst_n = 1'b1;
+    released   = $time;
+    if (core) repeat (2 * NUM_BEAMS + 4) @(posedge clk);
+    repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+  endtask
 
-  function automatic logic [31:0] probe(int k);
-    return {8'h88, 8'h03, 16'(k)};
+  function automatic void clear();
+    unknowns.delete();
+    entered.delete();
+    left.delete();
+    strays.delete();
+    runs.delete();
+    port_faults.delete();
+    taken.delete();
+    hits.delete();
+    settles.delete();
   endfunction
 
   function automatic logic [31:0] served(logic [31:0] frame);
     return frame | 32'h4000_0000;
   endfunction
 
-  function automatic int edge_of(longint at);
-    return int'((at - victim_reference - CLK_PERIOD / 2) / CLK_PERIOD);
+  function automatic logic [31:0] probe(int k);
+    return {8'h88, 8'h03, 16'(k)};
   endfunction
 
-  int failed_trials = 0;
+  // Whether the run holds the first bytes of the frame.
+  function automatic bit prefix(run_t run, logic [31:0] frame);
+    logic [63:0] mask = (64'd1 << (8 * run.bytes)) - 64'd1;
+    return run.bytes >= 1 && run.bytes <= 4 && (64'(run.frame) & mask) === 64'(frame >> (32 - 8 * run.bytes));
+  endfunction
+
+  // Whether a synchronizer stage of the named instance settled from the window at the given edge.
+  function automatic bit settled_at(string instance_name, longint at);
+    foreach (settles[index])
+      if (settles[index].at == at && contains(settles[index].path, instance_name)) return 1'b1;
+    return 1'b0;
+  endfunction
+
   int chain_unknowns = 0;
+  int port_unknowns = 0;
   int register_unknowns = 0;
-  int lost = 0;
-  int sent = 0;
-  int came = 0;
-  int probes = 0;
-  string outcome [TRIALS];
 
-  // TRIAL CHECKS
-  // Returns 1 when the trial saw a fault; sets whether the victim went on the chain and came back.
-  function automatic bit check_trial(int k, longint fall, output bit on_chain, output bit back);
-    bit   faulty = 1'b0;
-    bit   probe_in = 1'b0;
-    bit   probe_back = 1'b0;
-    int   shown = 0;
+  // UNKNOWNS OF EVERY TRIAL
+  // At the ports, on the chain and in registers outside the synchronizers. Returns 1 if there were any.
+  function automatic bit check_unknowns(string sweep, int k);
+    int shown = 0;
 
-    on_chain = 1'b0;
-    back     = 1'b0;
-
-    // UNKNOWNS ON THE CHAIN
     foreach (unknowns[index]) begin
       if (shown < SHOWN)
-        $display("trial %0d: unknown at tile %0d west port at %0t (edge %0d): valid %b first %b data %h", k,
+        $display("%s trial %0d: unknown at tile %0d west port at %0t (edge %0d): valid %b first %b data %h", sweep, k,
                  unknowns[index].tile, unknowns[index].at, edge_of(unknowns[index].at), unknowns[index].valid,
                  unknowns[index].first, unknowns[index].data);
       shown++;
     end
-    if (unknowns.size() > SHOWN) $display("trial %0d: %0d more unknowns on the chain", k, unknowns.size() - SHOWN);
-    chain_unknowns += unknowns.size();
-    faulty |= unknowns.size() != 0;
+    if (unknowns.size() > SHOWN)
+      $display("%s trial %0d: %0d more unknowns on the chain", sweep, k, unknowns.size() - SHOWN);
+
+    foreach (port_faults[index])
+      if (index < SHOWN)
+        $display("%s trial %0d: unknown on %s at %0t (edge %0d): %s", sweep, k, port_faults[index].port,
+                 port_faults[index].at, edge_of(port_faults[index].at), port_faults[index].value);
+    if (port_faults.size() > SHOWN)
+      $display("%s trial %0d: %0d more unknowns at the ports", sweep, k, port_faults.size() - SHOWN);
+
+    foreach (hits[index])
+      if (index < SHOWN_REGISTERS)
+        $display("%s trial %0d: window unknown in %s at %0t (edge %0d)", sweep, k, hits[index].path, hits[index].at,
+                 edge_of(hits[index].at));
+    if (hits.size() > SHOWN_REGISTERS)
+      $display("%s trial %0d: %0d more registers took an unknown", sweep, k, hits.size() - SHOWN_REGISTERS);
+
+    chain_unknowns    += unknowns.size();
+    port_unknowns     += port_faults.size();
+    register_unknowns += hits.size();
+    return unknowns.size() != 0 || port_faults.size() != 0 || hits.size() != 0;
+  endfunction
+
+  string sweep_lines [$];                    // one summary a sweep, shown again at the end
+
+  // CHAIN SWEEP
+  // ring_rst_n falls before each clk edge from before the ring sender takes a frame to after its return
+  // is pushed into the transmit FIFO. The frame goes to node 15, which is absent, so it returns unchanged.
+  localparam string CHAIN = "ring_rst_n/chain";
+
+  function automatic logic [31:0] victim(int k);
+    return {8'h0f, 8'(k), 8'h5a, 8'(k)};
+  endfunction
+
+  function automatic bit check_chain(int k, longint fall, output bit on_chain, output bit back);
+    bit     faulty = 1'b0;
+    bit     probe_in = 1'b0;
+    bit     probe_back = 1'b0;
+    longint cut = cut_edge(fall, RING_PHASE, RING_PERIOD);
+
+    on_chain = 1'b0;
+    back     = 1'b0;
+    faulty |= check_unknowns(CHAIN, k);
 
     // FRAMES INTO TILE 0
     foreach (entered[index]) begin
@@ -299,95 +435,586 @@ module prach_reset_window_tb;
       end else if (frame === served(probe(k)) && !probe_in) begin
         probe_in = 1'b1;
       end else begin
-        $display("trial %0d: tile 0 took frame %h at edge %0d, %s", k, frame, edge_of(entered[index].at),
+        $display("%s trial %0d: tile 0 took frame %h at edge %0d, %s", CHAIN, k, frame, edge_of(entered[index].at),
                  (frame === victim(k) || frame === served(probe(k))) ? "a second time" : "which was not sent");
         faulty = 1'b1;
       end
     end
     foreach (strays[index]) begin
-      $display("%s", strays[index]);
+      $display("%s trial %0d: %s", CHAIN, k, strays[index]);
       faulty = 1'b1;
     end
 
     // FRAMES ON RING_OUT
-    // The victim's return, if any, comes before the probe's.
-    foreach (returned[index]) begin
-      if (returned[index] === victim(k) && !back && !probe_back) begin
+    // The victim's return, whole or cut by the reset, comes before the probe's. While the pin is low,
+    // the host takes no byte after the cut edge.
+    foreach (runs[index]) begin
+      run_t   run = runs[index];
+      longint last_byte = run.first_at + (run.bytes - 1) * RING_PERIOD;
+      bit     quiet = last_byte <= cut || run.first_at > released + RING_PERIOD;
+      if (run.bytes == 4 && run.frame === victim(k) && !back && !probe_back && quiet) begin
         back = 1'b1;
-      end else if (returned[index] === served(probe(k)) && !probe_back) begin
+      end else if (run.bytes == 4 && run.frame === served(probe(k)) && !probe_back && quiet) begin
         probe_back = 1'b1;
+      end else if (run.bytes < 4 && prefix(run, victim(k)) && last_byte <= cut && !probe_back) begin
+        $display("%s trial %0d: ring_out run of %0d of 4 bytes ending at %0t, cut by the reset", CHAIN, k,
+                 run.bytes, run.end_at);
       end else begin
-        $display("trial %0d: ring_out returned frame %h, which was not expected", k, returned[index]);
+        $display("%s trial %0d: ring_out run of %0d bytes (last four %h) from %0t to %0t, %s", CHAIN, k, run.bytes,
+                 run.frame, run.first_at, run.end_at,
+                 run.bytes > 4 ? "longer than a frame" : (!quiet ? "taken after the cut edge while the pin was low"
+                                                                 : "which was not sent or came out of order"));
         faulty = 1'b1;
       end
     end
-    foreach (out_faults[index])
-      if (index < SHOWN) $display("trial %0d: %s", k, out_faults[index]);
-    if (out_faults.size() > SHOWN) $display("trial %0d: %0d more unknowns on ring_out", k, out_faults.size() - SHOWN);
-    faulty |= out_faults.size() != 0;
-
-    // ring_out_valid falls by the second ring_clk edge after the reset falls, which may cut a frame.
-    foreach (short_runs[index]) begin
-      bit cut = short_runs[index].at > fall && short_runs[index].at - fall <= 2 * RING_PERIOD;
-      $display("trial %0d: ring_out run of %0d bytes ending at %0t%s", k, short_runs[index].bytes, short_runs[index].at,
-               cut ? ", cut by the reset" : "");
-      faulty |= !cut;
-    end
     if (!probe_back) begin
-      $display("trial %0d: the probe %h did not return whole within %0d ring_clk cycles", k, served(probe(k)),
-               RETURN_BOUND);
+      $display("%s trial %0d: the probe %h did not return whole within %0d ring_clk cycles", CHAIN, k,
+               served(probe(k)), RETURN_BOUND);
       faulty = 1'b1;
     end
     if (back && !on_chain) begin
-      $display("trial %0d: the victim returned without passing tile 0", k);
+      $display("%s trial %0d: the victim returned without passing tile 0", CHAIN, k);
       faulty = 1'b1;
     end
-
-    // REGISTERS THAT TOOK AN UNKNOWN FROM THE WINDOW
-    shown = 0;
-    foreach (hits[index]) begin
-      if (shown < SHOWN_REGISTERS)
-        $display("trial %0d: window unknown in %s at %0t (edge %0d)", k, hits[index].path, hits[index].at,
-                 edge_of(hits[index].at));
-      shown++;
-    end
-    if (hits.size() > SHOWN_REGISTERS)
-      $display("trial %0d: %0d more registers took an unknown", k, hits.size() - SHOWN_REGISTERS);
-    register_unknowns += hits.size();
-    faulty |= hits.size() != 0;
-
-    probes += probe_back;
     return faulty;
   endfunction
 
-  function automatic void clear();
-    unknowns.delete();
-    entered.delete();
-    left.delete();
-    strays.delete();
-    returned.delete();
-    short_runs.delete();
-    out_faults.delete();
-    hits.delete();
+  task automatic chain_sweep(output bit failed);
+    int    pop_edge;
+    int    push_edge;
+    int    failed_trials = 0;
+    int    lost = 0;
+    int    sent = 0;
+    int    came = 0;
+    string outcome [TRIALS];
+
+    failed = 1'b0;
+
+    // CALIBRATION
+    // One victim without a reset gives the clk edges of the sender's pop and the return's push.
+    send(victim(255));
+    edge_zero   = reference + CLK_PERIOD / 2;
+    edge_period = CLK_PERIOD;
+    idle();
+    wait_return(victim(255));
+    if (entered.size() != 1 || left.size() != 1 || runs.size() != 1 || !returned(victim(255))) begin
+      $display("%s calibration: %0d frames into tile 0, %0d out of the last, %0d runs on ring_out", CHAIN,
+               entered.size(), left.size(), runs.size());
+      void'(check_unknowns(CHAIN, -1));
+      sweep_lines.push_back($sformatf("%s: FAIL, the calibration frame did not pass the ring", CHAIN));
+      failed = 1'b1;
+      return;
+    end
+    if (check_unknowns(CHAIN, -1)) failed = 1'b1;
+    pop_edge  = edge_of(entered[0].at) - SEND_TO_CHAIN;
+    push_edge = edge_of(left[0].at) + CHAIN_TO_PUSH;
+    $display("%s calibration: sender's pop at clk edge %0d, return's push at clk edge %0d after the reference",
+             CHAIN, pop_edge, push_edge);
+    if (pop_edge < 1 || push_edge > TRIALS - 3) begin
+      sweep_lines.push_back($sformatf("%s: FAIL, %0d trials do not reach from before edge %0d to after edge %0d",
+                                      CHAIN, TRIALS, pop_edge, push_edge));
+      failed = 1'b1;
+      return;
+    end
+    clear();
+
+    // TRIALS
+    for (int k = 0; k < TRIALS; k++) begin
+      bit     on_chain;
+      bit     back;
+      longint fall;
+
+      send(victim(k));
+      edge_zero = reference + CLK_PERIOD / 2;
+      fall      = edge_zero + k * CLK_PERIOD - LEAD;
+      fork
+        idle();
+        pulse(1'b0, fall);
+      join
+
+      send(probe(k));
+      idle();
+      wait_return(served(probe(k)));
+
+      if (check_chain(k, fall, on_chain, back)) begin
+        failed_trials++;
+        $display("%s trial %0d: FAIL, both resets are applied before the next trial", CHAIN, k);
+        reset_all();
+      end
+      outcome[k] = !on_chain ? "lost" : (back ? "sent and returned" : "sent, no return");
+      lost += !on_chain;
+      sent += on_chain;
+      came += on_chain && back;
+      $display("%s trial %0d: fall at %0t before clk edge %0d, victim %s%s", CHAIN, k, fall, k, outcome[k],
+               k == pop_edge ? " (sender's pop edge)" : (k == push_edge ? " (return's push edge)" : ""));
+      clear();
+    end
+
+    // COVERAGE
+    // Runs of equal outcome show where the sweep crossed the pop edge and the return's push.
+    for (int first = 0, last = 0; first < TRIALS; first = last + 1) begin
+      last = first;
+      while (last + 1 < TRIALS && outcome[last + 1] == outcome[first]) last++;
+      $display("%s coverage: trials %0d to %0d, victim %s", CHAIN, first, last, outcome[first]);
+    end
+    $display("%s coverage: the sender's pop is at clk edge %0d and the return's push at clk edge %0d", CHAIN,
+             pop_edge, push_edge);
+    if (lost == 0 || sent == 0) begin
+      $display("%s coverage: FAIL, the victim was %s in every trial, so the sweep did not cross the pop edge",
+               CHAIN, lost == 0 ? "sent" : "lost");
+      failed = 1'b1;
+    end
+    if (came == 0 || came == sent) begin
+      $display("%s coverage: FAIL, the sent victim %s returned, so the sweep did not cross the push edge", CHAIN,
+               came == 0 ? "never" : "always");
+      failed = 1'b1;
+    end
+
+    failed |= failed_trials != 0;
+    sweep_lines.push_back($sformatf("%s: %s, %0d of %0d trials failed, victim lost %0d sent %0d returned %0d", CHAIN,
+                                    failed ? "FAIL" : "PASS", failed_trials, TRIALS, lost, sent, came));
+  endtask
+
+  // RING_OUT SWEEPS
+  // A pin falls 20 ps before each ring_clk edge from before the transmitter takes the return of an INFO
+  // read to after it has launched the last byte, which puts the fall 401 ps after a clk edge.
+  int ring_out_first;                        // ring_clk edge, after the read's last byte, that takes byte 0
+
+  function automatic bit check_ring_out(string sweep, int k, longint read, int edge_index, longint fall,
+                                       output int bytes, output int late);
+    bit     faulty = 1'b0;
+    bit     probe_back = 1'b0;
+    bit     return_seen = 1'b0;
+    longint first_at = read + ring_out_first * RING_PERIOD;
+    longint cut = cut_edge(fall, RING_PHASE, RING_PERIOD);
+    longint second = second_edge(fall, RING_PHASE, RING_PERIOD);
+    int     fewest = 0;
+    int     most = 0;
+
+    faulty |= check_unknowns(sweep, k);
+
+    // The host takes the bytes launched before the cut edge, which are the same as without the reset.
+    for (int index = 0; index < 4; index++) begin
+      fewest += first_at + index * RING_PERIOD <= second;
+      most   += first_at + index * RING_PERIOD <= cut;
+    end
+    bytes = 0;
+    foreach (runs[index]) begin
+      run_t run = runs[index];
+      if (!return_seen && !probe_back && run.first_at == first_at && prefix(run, INFO_RETURN)
+          && run.bytes >= fewest && run.bytes <= most) begin
+        return_seen = 1'b1;
+        bytes       = run.bytes;
+      end else if (run.bytes == 4 && run.frame === served(probe(k)) && !probe_back
+                   && run.first_at > released + RING_PERIOD) begin
+        probe_back = 1'b1;
+      end else begin
+        $display("%s trial %0d: ring_out run of %0d bytes (last four %h) taken at edges %0d to %0d, where the return may give %0d to %0d bytes from edge %0d",
+                 sweep, k, run.bytes, run.frame, edge_of(run.first_at), edge_of(run.end_at) - 1, fewest, most,
+                 ring_out_first);
+        faulty = 1'b1;
+      end
+    end
+    if (!return_seen && fewest != 0) begin
+      $display("%s trial %0d: the host did not take the return's bytes launched before the second ring_clk edge after the fall (%0d)",
+               sweep, k, fewest);
+      faulty = 1'b1;
+    end
+    if (!probe_back) begin
+      $display("%s trial %0d: the probe %h did not return whole within %0d ring_clk cycles", sweep, k,
+               served(probe(k)), RETURN_BOUND);
+      faulty = 1'b1;
+    end
+    late = (faulty || fewest == most) ? -1 : bytes == most;
+    $display("%s trial %0d: fall at %0t before ring_clk edge %0d, the host took %0d of the return's 4 bytes (%0d to %0d allowed)%s",
+             sweep, k, fall, edge_index, bytes, fewest, most,
+             settled_at("u_fifo_ring_reset_sync.", read + edge_index * RING_PERIOD)
+               ? "" : ", no settling in the ring-side synchronizer");
+    return faulty;
   endfunction
 
-  // Waits until the probe is back or the bound has passed, then for the ring to settle.
-  task automatic wait_return(logic [31:0] frame);
-    bit back = 1'b0;
-    for (int cycle = 0; cycle < RETURN_BOUND && !back; cycle++) begin
-      @(posedge ring_clk);
-      foreach (returned[index]) back |= returned[index] === frame;
+  task automatic ring_out_sweep(bit core, output bit failed);
+    string sweep = core ? "rst_n/ring_out" : "ring_rst_n/ring_out";
+    int    first_edge;
+    int    last_edge;
+    int    failed_trials = 0;
+    int    lost = 0;
+    int    cut = 0;
+    int    whole = 0;
+    int    second = 0;
+    int    third = 0;
+    int    windows = 0;
+    int    trials = 0;
+
+    failed = 1'b0;
+
+    // CALIBRATION
+    clear();
+    send(INFO_READ);
+    edge_zero   = reference;
+    edge_period = RING_PERIOD;
+    idle();
+    wait_return(INFO_RETURN);
+    if (runs.size() != 1 || runs[0].bytes != 4 || runs[0].frame !== INFO_RETURN || check_unknowns(sweep, -1)) begin
+      $display("%s calibration: %0d runs on ring_out, the first %h, where one return %h was expected", sweep,
+               runs.size(), runs.size() != 0 ? runs[0].frame : 32'hx, INFO_RETURN);
+      sweep_lines.push_back($sformatf("%s: FAIL, the calibration read did not return", sweep));
+      failed = 1'b1;
+      return;
     end
-    repeat (2) @(posedge ring_clk);
+    ring_out_first = edge_of(runs[0].first_at);
+    first_edge     = ring_out_first - 1 - LAUNCH_BEFORE;
+    last_edge      = ring_out_first + 2 + LAUNCH_AFTER;
+    $display("%s calibration: return %h launched at ring_clk edges %0d to %0d after the read's last byte", sweep,
+             INFO_RETURN, ring_out_first - 1, ring_out_first + 2);
+    clear();
+
+    // TRIALS
+    for (int edge_index = first_edge; edge_index <= last_edge; edge_index++) begin
+      int     k = edge_index - first_edge;
+      int     bytes;
+      int     late;
+      longint fall;
+      longint read;
+
+      send(INFO_READ);
+      read      = reference;
+      edge_zero = read;
+      fall      = read + edge_index * RING_PERIOD - LEAD;
+      fork
+        idle();
+        pulse(core, fall);
+      join
+      send(probe(k));
+      idle();
+      wait_return(served(probe(k)));
+
+      windows += settled_at("u_fifo_ring_reset_sync.", read + edge_index * RING_PERIOD);
+      trials++;
+      if (check_ring_out(sweep, k, read, edge_index, fall, bytes, late)) begin
+        failed_trials++;
+        $display("%s trial %0d: FAIL, both resets are applied before the next trial", sweep, k);
+        reset_all();
+      end else begin
+        lost   += bytes == 0;
+        cut    += bytes > 0 && bytes < 4;
+        whole  += bytes == 4;
+        second += late == 0;
+        third  += late == 1;
+      end
+      clear();
+    end
+
+    // COVERAGE
+    // The falls must reach from before the first launch to after the last, land inside the window of the
+    // ring-side synchronizer, and find the return lost, cut and whole.
+    $display("%s coverage: falls before ring_clk edges %0d to %0d, the return launched at %0d to %0d, fall inside the synchronizer's window in %0d of %0d trials",
+             sweep, first_edge, last_edge, ring_out_first - 1, ring_out_first + 2, windows, trials);
+    $display("%s coverage: of the trials that passed, the return was lost in %0d, cut in %0d and whole in %0d, and where the two differ, ring_out_valid fell at the second edge after the fall in %0d and at the third in %0d",
+             sweep, lost, cut, whole, second, third);
+    if (lost == 0 || cut == 0 || whole == 0) begin
+      $display("%s coverage: FAIL, the sweep did not see the return lost, cut and whole", sweep);
+      failed = 1'b1;
+    end
+    if (windows != trials) begin
+      $display("%s coverage: FAIL, %0d falls missed the window of the ring-side synchronizer", sweep,
+               trials - windows);
+      failed = 1'b1;
+    end
+
+    failed |= failed_trials != 0;
+    sweep_lines.push_back($sformatf("%s: %s, %0d of %0d trials failed, return lost %0d cut %0d whole %0d", sweep,
+                                    failed ? "FAIL" : "PASS", failed_trials, trials, lost, cut, whole));
+  endtask
+
+  // REPORT SWEEP
+  // rst_n falls 20 ps before clk edges at which the report queue offers a report: the first of a job,
+  // one that replaces a taken report, and the last of the job. The job is one root on beam 0 of a case.
+  localparam string REPORT = "rst_n/report";
+
+  logic [23:0] writes [$];                   // {address, data} of the top's register writes
+  logic [39:0] spectrum [$];
+  report_t     expected [$];                 // the calibration's reports, timed from the first sample
+  int          expected_edge [$];            // clk edge, after the first sample, that takes each
+  longint      first_sample;                 // clk edge that takes the job's first sample
+
+  // Reads the hexadecimal words of a case file, skipping its comment line.
+  task automatic read_words(string path, ref logic [39:0] words [$], output bit found);
+    int          file = $fopen(path, "r");
+    string       line;
+    logic [39:0] word;
+
+    found = file != 0;
+    if (!found) return;
+    while ($fgets(line, file) > 0) begin
+      if (line.len() >= 2 && line.substr(0, 1) == "//") continue;
+      if ($sscanf(line, "%h", word) == 1) words.push_back(word);
+    end
+    $fclose(file);
+  endtask
+
+  // The case's writes with BEAMS set to beam 0 alone, and beam 0's block of its first occasion.
+  task automatic load_case(output bit loaded);
+    logic [39:0] words [$];
+    bit          found;
+    bit          beams = 1'b0;
+
+    loaded = 1'b0;
+    read_words({CASE_PATH, "/regs.hex"}, words, found);
+    if (!found || words.size() < 2 || words.size() != words[0] + 1) begin
+      $display("%s: FAIL, no register writes in %s/regs.hex", REPORT, CASE_PATH);
+      return;
+    end
+    for (int index = 1; index < words.size(); index++) begin
+      logic [23:0] write = words[index][23:0];
+      if (write[23:16] == 8'h02) begin
+        write[15:0] = 16'h0001;
+        beams       = 1'b1;
+      end
+      writes.push_back(write);
+    end
+    if (!beams || writes[$][23:16] != 8'h05) begin
+      $display("%s: FAIL, %s/regs.hex does not write BEAMS and end with COMMIT", REPORT, CASE_PATH);
+      return;
+    end
+
+    words.delete();
+    read_words({CASE_PATH, "/spec.hex"}, words, found);
+    if (!found || words.size() < BLOCK) begin
+      $display("%s: FAIL, %s/spec.hex holds fewer than %0d samples", REPORT, CASE_PATH, BLOCK);
+      return;
+    end
+    for (int index = 0; index < BLOCK; index++) begin
+      if (words[index][39] !== (index == 0) || words[index][38:36] !== 3'd0) begin
+        $display("%s: FAIL, %s/spec.hex does not begin with one block of beam 0", REPORT, CASE_PATH);
+        return;
+      end
+      spectrum.push_back(words[index]);
+    end
+    loaded = 1'b1;
+  endtask
+
+  // Ring writes of the configuration, then beam 0's samples on consecutive clk cycles. The fall, if any,
+  // is timed from the first sample.
+  task automatic run_job(int fall_edge, bit drop, output bit configured, output longint fall);
+    int earlier = runs.size();
+
+    foreach (writes[index]) begin
+      send({8'h88, writes[index]});
+      idle();
+    end
+    for (int cycle = 0; cycle < RETURN_BOUND && runs.size() - earlier < writes.size(); cycle++)
+      @(posedge ring_clk);
+    configured = runs.size() - earlier == writes.size();
+    foreach (writes[index])
+      if (index < runs.size() - earlier)
+        configured &= runs[earlier + index].bytes == 4 && runs[earlier + index].frame === served({8'h88, writes[index]});
+
+    @(negedge clk);
+    first_sample = $time + CLK_PERIOD / 2;
+    edge_zero    = first_sample;
+    edge_period  = CLK_PERIOD;
+    fall         = first_sample + fall_edge * CLK_PERIOD - LEAD;
+    fork
+      begin
+        foreach (spectrum[index]) begin
+          spec_valid    = 1'b1;
+          spec_first    = spectrum[index][39];
+          spec_beam     = spectrum[index][38:36];
+          spec_occasion = spectrum[index][35:34];
+          spec_i        = spectrum[index][31:16];
+          spec_q        = spectrum[index][15:0];
+          @(negedge clk);
+        end
+        spec_valid = 1'b0;
+        spec_first = 1'b0;
+      end
+      if (drop) begin
+        #(fall - $time);
+        rst_n = 1'b0;
+      end
+    join
+  endtask
+
+  function automatic bit check_report(int k, int edge_index, longint fall, output int count, output int late);
+    bit     faulty = 1'b0;
+    longint cut = cut_edge(fall, CLK_PHASE, CLK_PERIOD);
+    longint second = second_edge(fall, CLK_PHASE, CLK_PERIOD);
+    int     fewest = 0;
+    int     most = 0;
+
+    faulty |= check_unknowns(REPORT, k);
+
+    // Up to the cut edge the port works as without a reset, and the report offered at that edge is
+    // transferred whole.
+    foreach (expected[index]) begin
+      fewest += expected[index].at <= second - first_sample;
+      most   += expected[index].at <= cut - first_sample;
+    end
+    foreach (taken[index]) begin
+      if (index >= most || taken[index].data !== expected[index].data
+          || taken[index].at - first_sample != expected[index].at) begin
+        $display("%s trial %0d: took report %h at edge %0d, where %s", REPORT, k, taken[index].data,
+                 edge_of(taken[index].at),
+                 index >= most ? $sformatf("only %0d may leave", most)
+                               : $sformatf("report %h was taken at edge %0d", expected[index].data,
+                                           expected_edge[index]));
+        faulty = 1'b1;
+      end
+    end
+    if (taken.size() < fewest) begin
+      $display("%s trial %0d: the L1 controller took %0d reports, fewer than the %0d taken up to the second clk edge after the fall without a reset",
+               REPORT, k, taken.size(), fewest);
+      faulty = 1'b1;
+    end
+    count = taken.size();
+    late  = (faulty || fewest == most) ? -1 : count == most;
+    $display("%s trial %0d: fall at %0t before clk edge %0d, the L1 controller took %0d of the job's %0d reports (%0d to %0d allowed)%s",
+             REPORT, k, fall, edge_index, count, expected.size(), fewest, most,
+             settled_at("u_core_reset_sync.", first_sample + edge_index * CLK_PERIOD)
+               ? "" : ", no settling in the core synchronizer");
+    return faulty;
+  endfunction
+
+  task automatic report_sweep(output bit failed);
+    bit     configured;
+    bit     loaded;
+    longint fall;
+    int     offer [3];                       // first, replacing and last offer edges
+    string  kinds [3] = '{"first", "replacing", "last"};
+    int     taken_count [3] = '{0, 0, 0};
+    int     kept_count [3] = '{0, 0, 0};
+    int     edges [$];
+    int     failed_trials = 0;
+    int     second = 0;
+    int     third = 0;
+    int     windows = 0;
+
+    failed = 1'b0;
+    load_case(loaded);
+    if (!loaded) begin
+      sweep_lines.push_back($sformatf("%s: FAIL, the case %s could not be read", REPORT, CASE_PATH));
+      failed = 1'b1;
+      return;
+    end
+
+    // CALIBRATION
+    // The job's reports and the edges that take them. A report is offered one edge before it is taken.
+    reset_all();
+    clear();
+    run_job(0, 1'b0, configured, fall);
+    for (int cycle = 0, quiet = 0; cycle < BLOCK + JOB_BOUND && !(taken.size() != 0 && quiet >= REPORT_TAIL);
+         cycle++) begin
+      int earlier = taken.size();
+      @(posedge clk);
+      quiet = taken.size() == earlier ? quiet + 1 : 0;
+    end
+    foreach (taken[index]) begin
+      expected.push_back('{taken[index].data, taken[index].at - first_sample});
+      expected_edge.push_back(edge_of(taken[index].at));
+    end
+    offer[0] = -1;
+    offer[1] = -1;
+    offer[2] = -1;
+    // The replacing report is the one nearest the middle of the job that follows a taken report at once.
+    if (expected.size() != 0) begin
+      offer[0] = expected_edge[0] - 1;
+      offer[2] = expected_edge[$] - 1;
+      for (int index = 1, best = 0; index + 1 < expected_edge.size(); index++) begin
+        int distance = index - expected.size() / 2;
+        if (expected_edge[index] == expected_edge[index - 1] + 1
+            && (offer[1] < 0 || (distance < 0 ? -distance : distance) < best)) begin
+          offer[1] = expected_edge[index] - 1;
+          best     = distance < 0 ? -distance : distance;
+        end
+      end
+    end
+    $display("%s calibration: %0d reports taken at clk edges %0d to %0d after the first sample, offered first at %0d, replacing at %0d, last at %0d",
+             REPORT, expected.size(), expected.size() ? expected_edge[0] : 0, expected.size() ? expected_edge[$] : 0,
+             offer[0], offer[1], offer[2]);
+    if (check_unknowns(REPORT, -1) || !configured || offer[1] < 0 || offer[1] <= offer[0] || offer[2] <= offer[1]) begin
+      $display("%s calibration: the job must be configured and give a first, a replacing and a last report",
+               REPORT);
+      sweep_lines.push_back($sformatf("%s: FAIL, the calibration job gave %0d reports", REPORT, expected.size()));
+      failed = 1'b1;
+      return;
+    end
+
+    // Each offer edge with the two edges before it and the one after, in order and once each.
+    for (int kind = 0; kind < 3; kind++)
+      for (int edge_index = offer[kind] - 2; edge_index <= offer[kind] + 1; edge_index++)
+        if (!(edge_index inside {edges})) edges.push_back(edge_index);
+    edges.sort();
+
+    // TRIALS
+    foreach (edges[k]) begin
+      int count;
+      int late;
+
+      reset_all();
+      clear();
+      run_job(edges[k], 1'b1, configured, fall);
+      // The pin stays low past the calibration's last report, so no later report may leave.
+      #((fall + CORE_RESET_CYCLES * CLK_PERIOD > first_sample + (expected_edge[$] + REPORT_TAIL) * CLK_PERIOD
+           ? fall + CORE_RESET_CYCLES * CLK_PERIOD : first_sample + (expected_edge[$] + REPORT_TAIL) * CLK_PERIOD)
+        - $time);
+      if (!configured) $display("%s trial %0d: the configuration writes did not all return whole", REPORT, k);
+      windows += settled_at("u_core_reset_sync.", first_sample + edges[k] * CLK_PERIOD);
+      if (check_report(k, edges[k], fall, count, late) || !configured) begin
+        failed_trials++;
+        continue;
+      end
+      second += late == 0;
+      third  += late == 1;
+      for (int kind = 0; kind < 3; kind++) begin
+        int index = 0;
+        while (expected_edge[index] - 1 != offer[kind]) index++;
+        if (count > index) taken_count[kind]++;
+        else kept_count[kind]++;
+      end
+    end
+    reset_all();
+    clear();
+
+    // COVERAGE
+    // For each kind of offer edge the reset must both stop the report and let it leave.
+    for (int kind = 0; kind < 3; kind++) begin
+      $display("%s coverage: the %s report, offered at clk edge %0d, was taken in %0d and stopped in %0d of the trials that passed",
+               REPORT, kinds[kind], offer[kind], taken_count[kind], kept_count[kind]);
+      if (taken_count[kind] == 0 || kept_count[kind] == 0) begin
+        $display("%s coverage: FAIL, the sweep did not cross the %s report's offer edge", REPORT, kinds[kind]);
+        failed = 1'b1;
+      end
+    end
+    $display("%s coverage: where the two differ, rpt_valid fell at the second edge after the fall in %0d trials that passed and at the third in %0d",
+             REPORT, second, third);
+    $display("%s coverage: fall inside the core synchronizer's window in %0d of %0d trials", REPORT, windows,
+             edges.size());
+    if (windows != edges.size()) begin
+      $display("%s coverage: FAIL, %0d falls missed the window of the core synchronizer", REPORT,
+               edges.size() - windows);
+      failed = 1'b1;
+    end
+
+    failed |= failed_trials != 0;
+    sweep_lines.push_back($sformatf("%s: %s, %0d of %0d trials failed, %0d reports in the job", REPORT,
+                                    failed ? "FAIL" : "PASS", failed_trials, edges.size(), expected.size()));
   endtask
 
   // STIMULUS
+  // +sweep=chain, report or ring_out runs that sweep alone, which gives no pass.
   initial begin
-    int pop_edge;
-    int push_edge;
-    bit failed;
+    string only;
+    bit    failed;
+    bit    sweep_failed;
 
-    failed    = 1'b0;
+    only   = "";
+    failed = 1'b0;
+    void'($value$plusargs("sweep=%s", only));
+    if (only != "" && only != "chain" && only != "report" && only != "ring_out") begin
+      $error("RESET WINDOW FAIL: no sweep is named %s", only);
+      $finish;
+    end
     last_tile = NUM_BEAMS - 1;
 
     // Both pins start low and are released at their minimum lengths.
@@ -403,101 +1030,33 @@ module prach_reset_window_tb;
     repeat (2 * NUM_BEAMS + 4) @(posedge clk);
     repeat (RING_RESET_CYCLES) @(posedge ring_clk);
 
-    // CALIBRATION
-    // One victim without a reset gives the clk edges of the sender's pop and the return's push.
-    trial = -1;
-    send(victim(255));
-    victim_reference = reference;
-    idle();
-    wait_return(victim(255));
-    if (entered.size() != 1 || left.size() != 1 || returned.size() != 1 || returned[0] !== victim(255)
-        || unknowns.size() != 0 || hits.size() != 0) begin
-      bit on_chain;
-      bit back;
-      $display("calibration: %0d frames into tile 0, %0d out of the last, %0d returned, %0d unknowns, %0d window hits",
-               entered.size(), left.size(), returned.size(), unknowns.size(), hits.size());
-      void'(check_trial(-1, 0, on_chain, back));
-      $error("RESET WINDOW FAIL: the calibration frame did not pass the ring");
-      $finish;
+    if (only == "" || only == "chain") begin
+      chain_sweep(sweep_failed);
+      failed |= sweep_failed;
+      reset_all();
     end
-    pop_edge  = edge_of(entered[0].at) - SEND_TO_CHAIN;
-    push_edge = edge_of(left[0].at) + CHAIN_TO_PUSH;
-    $display("calibration: sender's pop at clk edge %0d, return's push at clk edge %0d after the reference", pop_edge,
-             push_edge);
-    if (pop_edge < 1 || push_edge > TRIALS - 3) begin
-      $error("RESET WINDOW FAIL: %0d trials do not reach from before edge %0d to after edge %0d", TRIALS, pop_edge,
-             push_edge);
-      $finish;
+    if (only == "" || only == "ring_out") begin
+      ring_out_sweep(1'b0, sweep_failed);
+      failed |= sweep_failed;
+      reset_all();
+      ring_out_sweep(1'b1, sweep_failed);
+      failed |= sweep_failed;
+      reset_all();
     end
-    clear();
-
-    // SWEEP
-    for (int k = 0; k < TRIALS; k++) begin
-      bit     on_chain;
-      bit     back;
-      longint fall;
-
-      trial = k;
-      send(victim(k));
-      victim_reference = reference;
-      fall = reference + CLK_PERIOD / 2 + k * CLK_PERIOD - LEAD;
-      fork
-        idle();
-        begin
-          #(fall - $time);
-          ring_rst_n = 1'b0;
-        end
-      join
-      #(RING_RESET_CYCLES * RING_PERIOD - ($time - fall));
-      @(ring_slot);
-      ring_rst_n = 1'b1;
-      repeat (RING_RESET_CYCLES) @(posedge ring_clk);
-
-      send(probe(k));
-      idle();
-      wait_return(served(probe(k)));
-
-      if (check_trial(k, fall, on_chain, back)) begin
-        failed_trials++;
-        $display("trial %0d: FAIL, both resets are applied before the next trial", k);
-        reset_all();
-      end
-      outcome[k] = !on_chain ? "lost" : (back ? "sent and returned" : "sent, no return");
-      lost += !on_chain;
-      sent += on_chain;
-      came += on_chain && back;
-      $display("trial %0d: fall at %0t before clk edge %0d, victim %s%s", k, fall, k, outcome[k],
-               k == pop_edge ? " (sender's pop edge)" : (k == push_edge ? " (return's push edge)" : ""));
-      clear();
+    if (only == "" || only == "report") begin
+      report_sweep(sweep_failed);
+      failed |= sweep_failed;
     end
 
-    // COVERAGE
-    // Runs of equal outcome show where the sweep crossed the pop edge and the return's push.
-    for (int first = 0, last = 0; first < TRIALS; first = last + 1) begin
-      last = first;
-      while (last + 1 < TRIALS && outcome[last + 1] == outcome[first]) last++;
-      $display("coverage: trials %0d to %0d, victim %s", first, last, outcome[first]);
-    end
-    $display("coverage: the sender's pop is at clk edge %0d and the return's push at clk edge %0d", pop_edge,
-             push_edge);
-    if (lost == 0 || sent == 0) begin
-      $display("coverage: the victim was %s in every trial, so the sweep did not cross the pop edge",
-               lost == 0 ? "sent" : "lost");
-      failed = 1'b1;
-    end
-    if (came == 0 || came == sent) begin
-      $display("coverage: the sent victim %s returned, so the sweep did not cross the push edge",
-               came == 0 ? "never" : "always");
-      failed = 1'b1;
-    end
-
-    failed |= failed_trials != 0;
+    foreach (sweep_lines[index]) $display("summary: %s", sweep_lines[index]);
     if (failed)
-      $error("RESET WINDOW FAIL: %0d of %0d trials failed, %0d unknowns on the chain, %0d registers unknown from the window, %0d probes returned, victim lost %0d sent %0d returned %0d",
-             failed_trials, TRIALS, chain_unknowns, register_unknowns, probes, lost, sent, came);
+      $error("RESET WINDOW FAIL: %0d unknowns on the chain, %0d at the ports, %0d registers unknown from the window",
+             chain_unknowns, port_unknowns, register_unknowns);
+    else if (only != "")
+      $display("RESET WINDOW PARTIAL: only the %s sweep ran, %0d synchronizer settlings", only, settled);
     else
-      $display("RESET WINDOW PASS: %0d trials, no unknown on the chain or from the window, %0d probes returned, victim lost %0d sent %0d returned %0d, %0d synchronizer settlings",
-               TRIALS, probes, lost, sent, came, settled);
+      $display("RESET WINDOW PASS: no unknown at the ports, on the chain or from the window, %0d synchronizer settlings",
+               settled);
     $finish;
   end
 
