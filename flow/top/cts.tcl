@@ -2,10 +2,76 @@ source [file join [file dirname [info script]] setup.tcl]
 open_corner_stage place
 set block [ord::get_db_block]
 
+# PREAMBLE STORE GATES
+# One clock gate clocks all five fields of a store entry. The search reads the energy, peak and peak
+# bin, and the report takes the delay and kind, so placement can pull the two groups up to 100 um
+# apart in the west column, and the gated branches that span them made the store the tree's latest
+# branch by about 50 ps (run top-50). Each gate therefore gets a copy with the same enable for its
+# entry's delay and kind flops. The placer leaves a gate beside its enable logic, up to 90 um from
+# its flops (run top-51), so the gate and its copy are each placed among the flops that they clock.
+proc place_among {inst iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  $inst setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $inst setPlacementStatus PLACED
+}
+
+set split_gates 0
+foreach gate [$block getInsts] {
+  if {![string match {u_detector.u_search.u_store.g_entry*.u_gate.u_icg} [$gate getName]]} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set moved {}
+  set kept {}
+  foreach iterm [$gated_net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK"} continue
+    set name [[$iterm getInst] getName]
+    if {[string match {*.entry_delay*} $name] || [string match {*.entry_kind*} $name]} {
+      lappend moved $iterm
+    } else {
+      lappend kept $iterm
+    }
+  }
+  if {![llength $moved]} {
+    error "the store gate [$gate getName] clocks no delay or kind flop"
+  }
+  set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_report]
+  foreach pin {CLK ENA SE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set copy_net [odb::dbNet_create $block [$gated_net getName]_report]
+  $copy_net setSigType CLOCK
+  [$copy findITerm GCLK] connect $copy_net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  place_among $copy $moved
+  place_among $gate $kept
+  incr split_gates
+}
+if {$split_gates != 18} {
+  error "expected 18 store entry gates, split $split_gates"
+}
+puts "store gates: $split_gates split, delay and kind flops on the copies"
+global_connect
+detailed_placement
+check_placement -verbose
+
 # CLOCK TREE
 # Each tile's clk pin is a sink that carries the insertion delay of the tile's timing view, so the
 # top's registers are balanced against the tiles' registers and not against their pins.
 clock_tree_synthesis -max_skew 30 -sink_clustering_size 24 -sink_clustering_max_diameter 40
+
+# The builder hung some clock gates a level deeper than the registers beside them, and their
+# branches came out up to 50 ps late at the slow corner (the transmit FIFO's words, run top-51),
+# which took the mean arrival, and with it the port budgets, along. The tree is evened out by skew
+# before the root list copies are moved.
+repair_clock_tree -no_timing
 
 # The net one level up the tree that carries the same edge as NET. Where a driver inverts, the climb
 # goes on to the next inverter, so that a clock pin moved there keeps its phase. A driver that is

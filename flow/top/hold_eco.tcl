@@ -9,7 +9,8 @@
 # 1.9, and the end's own RVT and LVT gates grow 3.5 to 4.6 times slower from FF to SS. Each end is
 # therefore tried with the repair's cells as they are or changed to SLVT buffers, and with its own
 # gates as they are or changed to SLVT, adding SLVT buffers while the smaller of its hold and setup
-# margins grows, and the best of these is kept.
+# margins grows, and the best of these is kept. Hold counts at both corners, since SLVT gates that
+# widened an end's window at FF left another end 0.1 ps of hold at SS (run top-54).
 set hold_target 10.0               ;# the grade's 6.5 ps, and 3.5 ps kept for sign-off's own extraction
 set setup_keep 5.0
 set pad_cell BUFx2_ASAP7_75t_SL
@@ -23,9 +24,13 @@ proc end_slack {pin type corner} {
   get_property [lindex $paths 0] slack
 }
 
+proc end_hold {pin} {
+  expr {min([end_slack $pin min fast], [end_slack $pin min slow])}
+}
+
 # The smaller of the end's two margins, hold against the target and setup against what is kept.
 proc end_margin {pin} {
-  set hold [expr {[end_slack $pin min fast] - $::hold_target}]
+  set hold [expr {[end_hold $pin] - $::hold_target}]
   set setup [expr {[end_slack $pin max slow] - $::setup_keep}]
   expr {min($hold, $setup)}
 }
@@ -139,11 +144,14 @@ foreach corner $corners {
 }
 
 set ends {}
-foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_target] {
-  set pin [get_property $path endpoint]
-  if {[get_property $pin is_port]} continue
-  lappend ends [get_full_name $pin]
+foreach corner $corners {
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_target] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    lappend ends [get_full_name $pin]
+  }
 }
+set ends [lsort -unique $ends]
 
 set known [dict create]
 foreach inst [$block getInsts] {
@@ -205,7 +213,7 @@ foreach name $ends {
   }
   incr added $count
 
-  set hold [end_slack $pin min fast]
+  set hold [end_hold $pin]
   set setup [end_slack $pin max slow]
   if {$hold < $hold_target || $setup < $setup_keep} {
     lappend short [format "%s hold %.1f setup %.1f" $name $hold $setup]

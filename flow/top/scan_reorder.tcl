@@ -132,7 +132,7 @@ proc shared_depth {first second} {
   return $depth
 }
 
-proc reorder {flops start} {
+proc reorder {flops start {last_leaf ""}} {
   global second_stage
   set seconds [dict values $second_stage]
   set leaves [dict create]
@@ -141,14 +141,24 @@ proc reorder {flops start} {
     dict lappend leaves [leaf_of $flop] [list $flop {*}[centre $flop]]
   }
   set centres {}
+  set last_centre {}
   dict for {leaf entries} $leaves {
     set x [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
     set y [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 2}]] / [llength $entries]}]
-    lappend centres [list $leaf $x $y]
+    if {$leaf eq $last_leaf} {
+      set last_centre [list $leaf $x $y]
+    } else {
+      lappend centres [list $leaf $x $y]
+    }
   }
   set order {}
   lassign $start x y
   set index [nearest $centres $x $y]
+  if {![llength $centres]} {
+    set centres [list $last_centre]
+    set last_centre {}
+    set index 0
+  }
   while {[llength $centres]} {
     set leaf [lindex $centres $index 0]
     set centres [lreplace $centres $index $index]
@@ -161,6 +171,12 @@ proc reorder {flops start} {
         lappend order [dict get $second_stage $flop]
       }
       set entries [lreplace $entries $index $index]
+    }
+    if {![llength $centres] && [llength $last_centre]} {
+      set centres [list $last_centre]
+      set last_centre {}
+      set index 0
+      continue
     }
     set branch [branch_of $leaf]
     set best_depth -1
@@ -273,14 +289,88 @@ dict for {name repeater} $chain_repeaters {
   }
 }
 
+# CHAIN ENDS
+# The flop that drives scan_out[k] is a port register, held to the port skew limit (42 ps at
+# 842 ps) around the port registers' mean arrival. Ends left to the walk fell on gated leaves up
+# to 56 ps late (runs top-50 and top-51), so each clk segment that ends at a scan_out port ends on
+# its leaf whose arrival is nearest the mean of the top's registers, at the slow and fast corners
+# together. The ring_clk chain's limit is 0.2 ns, and its end stays free.
+proc ends_at_scan_out {end} {
+  if {[catch {$end getInst} inst]} {
+    return [expr {[string match {scan_out*} [$end getName]] && [$end getName] ne "scan_out\[8\]"}]
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach bterm [[$output getNet] getBTerms] {
+    if {[string match {scan_out*} [$bterm getName]] && [$bterm getName] ne "scan_out\[8\]"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set leaf_arrival [dict create]
+set arrival_total {0.0 0.0}
+set arrival_count 0
+dict for {name inst} $names {
+  set leaf [leaf_of $inst]
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} "[$inst getName]/CLK"]]
+  if {![dict exists $leaf_arrival $leaf]} {
+    if {[catch {list [clock_arrival $pin slow clk] [clock_arrival $pin fast clk]} times]} {
+      dict set leaf_arrival $leaf {}
+    } else {
+      dict set leaf_arrival $leaf $times
+    }
+  }
+  set times [dict get $leaf_arrival $leaf]
+  if {[llength $times]} {
+    set arrival_total [lmap total $arrival_total time $times {expr {$total + $time}}]
+    incr arrival_count
+  }
+}
+if {!$arrival_count} {
+  error "no scan flop of the top has a clk arrival"
+}
+set arrival_mean [lmap total $arrival_total {expr {$total / $arrival_count}}]
+
+proc end_leaf {flops} {
+  global leaf_arrival arrival_mean second_stage
+  set best ""
+  set best_distance Inf
+  foreach flop $flops {
+    if {$flop in [dict values $second_stage]} continue
+    set times [dict get $leaf_arrival [leaf_of $flop]]
+    if {![llength $times]} continue
+    set distance [expr {abs([lindex $times 0] - [lindex $arrival_mean 0]) + abs([lindex $times 1] - [lindex $arrival_mean 1])}]
+    if {$distance < $best_distance} {
+      set best [leaf_of $flop]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf with a clk arrival among the segment's [llength $flops] flops"
+  }
+  return $best
+}
+
 set before 0
 set after 0
 set total 0
+set chain_ends {}
 foreach segment $traced {
   lassign $segment net start flops end
   if {![llength $flops]} continue
   incr before [same_leaf_hops $flops]
-  set order [reorder $flops $start]
+  set last_leaf ""
+  if {[ends_at_scan_out $end]} {
+    set last_leaf [end_leaf $flops]
+    set times [dict get $leaf_arrival $last_leaf]
+    lappend chain_ends [format "%+.1f/%+.1f" [expr {[lindex $times 0] - [lindex $arrival_mean 0]}] \
+      [expr {[lindex $times 1] - [lindex $arrival_mean 1]}]]
+  }
+  set order [reorder $flops $start $last_leaf]
   incr after [same_leaf_hops $order]
   incr total [expr {[llength $flops] - 1}]
   rethread $net $order $end
@@ -301,3 +391,8 @@ while {$left} {
 }
 puts [format "scan reorder: %d segments, hops within a leaf %d of %d before and %d after, %d chain repeaters removed" \
   [llength $traced] $before $total $after $removed]
+if {[llength $chain_ends] != 8} {
+  error "expected 8 clk chains to end at scan_out, found [llength $chain_ends]"
+}
+puts [format "scan chain ends: %s ps from the mean arrival of %.1f/%.1f ps (slow/fast)" [join $chain_ends " "] \
+  {*}$arrival_mean]
