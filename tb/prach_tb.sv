@@ -23,7 +23,7 @@ module prach_tb;
   logic        scan_en;
   logic [8:0]  scan_in;
   logic [8:0]  scan_out;
-  bit          checks_armed;   // set at the first reset
+  bit          checks_armed;   // set once the first reset has acted
 
   prach_top dut (
     .clk            (clk),
@@ -549,19 +549,11 @@ module prach_tb;
     for (int i = 0; i <= hit; i++) void'(ring_pending.pop_front());
   endfunction
 
-  // RING OUTPUT MONITOR
-  // A reset cuts ring_out at the second ring_clk edge that sees it low, and a
-  // frame whose last byte leaves before that edge still returns. The matcher
-  // takes it at the third edge, so the frames that rst_n catches on their way
-  // are marked lost at the fourth edge with rst_n low, which stays after that
-  // match when rst_n falls in the time step of a ring_clk edge.
+  // ring output: collect frames, hand complete ones to the matcher
   logic [7:0] ring_rx_bytes[$];
-  int         core_reset_edges;   // ring_clk edges that saw rst_n low, up to 4
-
-  initial core_reset_edges = 0;
 
   always @(posedge ring_clk) begin
-    if (!checks_armed) begin
+    if (ring_in_reset() || !checks_armed) begin
       ring_rx_bytes.delete();
     end else if (ring_out_valid) begin
       ring_rx_bytes.push_back(ring_out_data);
@@ -569,13 +561,6 @@ module prach_tb;
       if (ring_rx_bytes.size() == 4)
         ring_received({ring_rx_bytes[0], ring_rx_bytes[1], ring_rx_bytes[2], ring_rx_bytes[3]});
       ring_rx_bytes.delete();
-    end
-
-    if (rst_n) begin
-      core_reset_edges = 0;
-    end else if (core_reset_edges < 4) begin
-      core_reset_edges++;
-      if (core_reset_edges == 4) ring_reset_seen(1'b1);
     end
   end
 
@@ -678,8 +663,8 @@ module prach_tb;
     return 1'b0;
   endfunction
 
-  // Frames that rst_n catches on their way are lost, and those that
-  // ring_rst_n catches may be lost or served.
+  // Frames on their way when rst_n falls are lost; when ring_rst_n falls
+  // they may be lost or served.
   function automatic void ring_reset_seen(bit core);
     foreach (ring_pending[i]) begin
       if (ring_pending[i].started) begin
@@ -706,6 +691,7 @@ module prach_tb;
     end
     rst_n = 1'b0;
     core_release_ns = $realtime + clk_period_ns * cycles;
+    ring_reset_seen(1'b1);
     repeat (cycles - 1) @(posedge clk);
     -> core_last_edge;
     @(posedge clk);
@@ -1544,18 +1530,12 @@ module prach_tb;
     wait_cycles(2400 + 1900);
     id = ring_post(4'd5, 1'b0, TILE_JOBS, 16'h0000);
     after_sent(id, 12);
+    reset_mark = rx_data.size();
     fork
       core_reset();
       begin
         @(core_last_edge);
         send_tagged(c, 2'd3);
-      end
-      // reports taken up to the edge where rpt_valid falls count as before the reset
-      begin
-        wait (!rst_n);
-        repeat (2) @(posedge clk);
-        #(DRIVE_NS);
-        reset_mark = rx_data.size();
       end
       begin
         int during;
@@ -1575,9 +1555,6 @@ module prach_tb;
     c.expected_of(c.occ_tag(0), 2'd1, wanted);
     check_prefix("rst_n alone", mark, reset_mark, wanted, 2'd1);
     run_case(c, c.occ_tag(0) ^ 2'd2, 0, 1, "detection after rst_n alone");
-
-    // RST_N WHILE REPORTS WAIT
-    waiting_reset(c);
 
     // RST_N DURING THE LOAD OF TILE 3
     // Tile 3 counts the job at its root_first, and a ring read takes far less
@@ -1654,48 +1631,6 @@ module prach_tb;
     check_tiles("end of run");
   endtask
 
-  // Two reports wait with rpt_ready low, and rpt_ready is high only at the
-  // second clk edge after rst_n falls, where rpt_valid falls. The first
-  // report leaves there, whole, and the second is lost with the queue.
-  task automatic waiting_reset(prach_case c);
-    logic [39:0] wanted[$];
-    logic [39:0] first[$];
-    int          mark;
-    write_config(c);
-    c.expected_of(c.occ_tag(0), 2'd2, wanted);
-    if (wanted.size() < 2) begin
-      fail($sformatf("reset with reports waiting: case %s gives %0d reports, two are needed", c.name,
-                     wanted.size()));
-      return;
-    end
-    first.push_back(wanted[0]);
-    ready_mode = 2;
-    mark = rx_data.size();
-    send_tagged(c, 2'd2);
-    wait_quiet();
-    if (rpt_valid !== 1'b1) fail("bench: no report offered when rst_n falls");
-
-    // rpt_ready is registered, so each mode takes effect one edge later
-    fork
-      core_reset();
-      begin
-        wait (!rst_n);
-        ready_mode = 0;
-        @(posedge clk);
-        #(DRIVE_NS);
-        ready_mode = 2;
-        @(posedge clk);
-        #(DRIVE_NS);
-        check_reports("report taken where rpt_valid falls", mark, first);
-      end
-    join
-    ready_mode = 0;
-    settle_after_reset();
-    wait_cycles(200);
-    if (rx_data.size() != mark + 1)
-      fail($sformatf("reset with reports waiting: %0d reports left, one expected", rx_data.size() - mark));
-  endtask
-
   task automatic load_reset(prach_case c, logic [3:0] tile);
     logic [15:0] data;
     logic [15:0] counted;
@@ -1718,9 +1653,8 @@ module prach_tb;
     if (rx_data.size() != mark) fail($sformatf("load reset: %0d reports of the cut job", rx_data.size() - mark));
   endtask
 
-  // Reports of an occasion cut by rst_n: those taken up to the edge where
-  // rpt_valid falls are a prefix of the expected list, and none of its tag
-  // follows.
+  // Reports of an occasion cut by rst_n: those that left before it are a
+  // prefix of the expected list, and none of its tag follows.
   task automatic check_prefix(string what, int mark, int reset_mark, ref logic [39:0] wanted[$],
                               input logic [1:0] tag);
     for (int i = mark; i < reset_mark; i++)

@@ -101,7 +101,7 @@ package prach_tb_pkg;
     bit          served;       // a node exists and the served bit was clear
     bit          started;      // the driver has begun to send it
     bit          maybe;        // caught by ring_rst_n, may be lost
-    bit          dead;         // not taken whole, or still on its way when rst_n cut ring_out
+    bit          dead;         // not taken whole, or caught by rst_n: must not return
     bit          check_data;
     logic [15:0] expect_data;
   } ring_txn_t;
