@@ -13,6 +13,7 @@
     "rtl/prach_fft_twiddle.sv",
     "rtl/prach_fft_twiddle_mult.sv",
     "rtl/prach_leak_limit.sv",
+    "rtl/prach_port_reset_sync.sv",
     "rtl/prach_report_queue.sv",
     "rtl/prach_reset_sync.sv",
     "rtl/prach_ring_rx.sv",

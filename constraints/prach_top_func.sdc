@@ -83,11 +83,13 @@ if {[info exists ::scan_enable_free]} {
 }
 
 # RESETS
-# rst_n and ring_rst_n are asynchronous at the pins and clear only the first stage of
-# two-stage reset synchronizers, whose second stage asserts and releases on its clock.
-# rst_n clears the core's synchronizer on clk, and through an AND both pins clear the ring
-# FIFOs' synchronizers on clk and on ring_clk. Bound the wire to those stages to one core
-# period and drop the removal check, since the second stage takes the release again.
+# rst_n and ring_rst_n are asynchronous at the pins and reach only two-stage reset
+# synchronizers. rst_n clears the core's synchronizer on clk, and through an AND both pins
+# clear the ring FIFOs' synchronizers on clk and on ring_clk; these clear their first stage
+# only and assert on a clock edge. The port synchronizers (rst_n on clk, the AND on
+# ring_clk) clear both stages and only hold rpt_valid and ring_out_valid low. Bound the wire
+# to those stages to one core period and drop the removal check, since the second stage
+# takes the release again.
 set resets [get_ports {rst_n ring_rst_n}]
 set_max_delay -ignore_clock_latency $core_period -from $resets
 set_false_path -hold -from $resets

@@ -39,7 +39,12 @@ module prach_top
   // RESETS
   // The core reset rides the tile chain from tile 0. Each ring FIFO is reset
   // as a unit, so both of its sides take either pin's reset, each through a
-  // synchronizer of its own clock.
+  // synchronizer of its own clock. These synchronizers assert on a clock
+  // edge, so the output ports' valids are held low from the pin's fall by
+  // synchronizers of their own, which assert at once: a receiver then never
+  // sees valid high while the registers behind the port are being cleared.
+  logic core_port_rst_n;
+  logic ring_port_rst_n;
   logic core_rst_n;
   logic core_rst;
   logic either_rst_n;
@@ -66,6 +71,18 @@ module prach_top
     .clk         (ring_clk),
     .async_rst_n (either_rst_n),
     .rst_n       (fifo_ring_rst_n)
+  );
+
+  prach_port_reset_sync u_core_port_reset_sync (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .rst_n       (core_port_rst_n)
+  );
+
+  prach_port_reset_sync u_ring_port_reset_sync (
+    .clk         (ring_clk),
+    .async_rst_n (either_rst_n),
+    .rst_n       (ring_port_rst_n)
   );
 
   assign core_rst      = !core_rst_n;
@@ -301,6 +318,8 @@ module prach_top
     .report_data        (report_data)
   );
 
+  logic report_valid;
+
   prach_report_queue u_report_queue (
     .clk       (clk),
     .rst       (core_rst),
@@ -308,10 +327,12 @@ module prach_top
     .push      (report_push),
     .push_data (report_data),
     .dropped   (report_dropped),
-    .rpt_valid (rpt_valid),
+    .rpt_valid (report_valid),
     .rpt_data  (rpt_data),
     .rpt_ready (rpt_ready)
   );
+
+  assign rpt_valid = report_valid && core_port_rst_n;
 
   // RING RECEIVE, RING_CLK TO CLK
   logic        rx_push;
@@ -412,14 +433,18 @@ module prach_top
     .empty        (tx_empty)
   );
 
+  logic transmit_valid;
+
   prach_ring_tx u_ring_tx (
     .ring_clk       (ring_clk),
     .rst            (fifo_ring_rst),
     .pop            (tx_pop),
     .pop_data       (tx_pop_data),
     .empty          (tx_empty),
-    .ring_out_valid (ring_out_valid),
+    .ring_out_valid (transmit_valid),
     .ring_out_data  (ring_out_data)
   );
+
+  assign ring_out_valid = transmit_valid && ring_port_rst_n;
 
 endmodule

@@ -56,7 +56,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-reason = "outside pins: rst_n clears the first stage of the core's synchronizer on clk, and through an AND both pins clear the first stages of the ring FIFOs' synchronizers on clk and ring_clk. The second stage takes the clear on the next edge of its clock and the release on the second, so every register behind a synchronizer, a port register or one that only another reset clears, sees its reset change on a clock edge"
+reason = "outside pins: rst_n clears the first stage of the core's synchronizer on clk, and through an AND both pins clear the first stages of the ring FIFOs' synchronizers on clk and ring_clk. The second stage takes the clear on the next edge of its clock and the release on the second, so every register behind a synchronizer sees its reset change on a clock edge. Two port synchronizers, rst_n on clk and the AND on ring_clk, clear both stages at once and only gate rpt_valid and ring_out_valid low, whose registers are low again by the release"
 
 [[crossing]]
 scheme = "synchroniser"
