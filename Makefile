@@ -278,22 +278,24 @@ four-state-refuses:
 RESET_WINDOW_NETLIST ?= $(TOP_BUILD)/synth.v
 RESET_WINDOW_BAD = tests/cases/reset_window_async_sync/prach_reset_sync.sv
 
-# Faults that the bad synchronizer must show, one for each sweep
-RESET_WINDOW_FAULT = chain report ring_out_ring ring_out_core
-RESET_WINDOW_FAULT.chain = ^ring_rst_n/chain trial [0-9]+: (unknown at tile [0-9]+ west port|window unknown in .*u_ring_(send|return)\.)
-RESET_WINDOW_FAULT.report = ^rst_n/report trial [0-9]+: unknown on rpt at
-RESET_WINDOW_FAULT.ring_out_ring = ^ring_rst_n/ring_out trial [0-9]+: unknown on ring_out at
-RESET_WINDOW_FAULT.ring_out_core = ^rst_n/ring_out trial [0-9]+: unknown on ring_out at
+# Faults that the bad synchronizer must show. The port synchronizers keep rpt_valid and ring_out_valid low
+# from the fall, so its faults are the registers that it clears between edges and the sender's unknowns on the
+# chain.
+RESET_WINDOW_FAULT = chain chain_tiles report ring_out_ring ring_out_core
+RESET_WINDOW_FAULT.chain = ^ring_rst_n/chain trial [0-9]+: window unknowns by instance:.* u_ring_(send|return) [0-9]+
+RESET_WINDOW_FAULT.chain_tiles = ^ring_rst_n/chain trial [0-9]+: unknown at tile [0-9]+ west port
+RESET_WINDOW_FAULT.report = ^rst_n/report trial [0-9]+: window unknowns by instance:.* u_report_queue [0-9]+
+RESET_WINDOW_FAULT.ring_out_ring = ^ring_rst_n/ring_out trial [0-9]+: window unknowns by instance:.* u_ring_tx [0-9]+
+RESET_WINDOW_FAULT.ring_out_core = ^rst_n/ring_out trial [0-9]+: window unknowns by instance:.* u_ring_tx [0-9]+
 
 .PHONY: reset-window reset-window-refuses
 
 # No port, tile ring port or register outside the synchronizers may take an unknown, and rpt_* and ring_out_*
-# must stop at the edges that the interface specification gives.
+# must stop at a reset pin's fall.
 reset-window:
 	$(RUN_RESET_WINDOW) $(RESET_WINDOW_NETLIST) $(OWN_BUILD)/reset_window
 
-# The top built with a synchronizer that clears both stages at once must fail every sweep at its port or on the
-# chain.
+# The top built with a synchronizer that clears both stages at once must fail, with each of the faults above.
 reset-window-refuses:
 	@mkdir -p $(OWN_BUILD)/reset_window_bad
 	@rm -f $(OWN_BUILD)/reset_window_bad/synth.v $(OWN_BUILD)/reset_window_bad/reset_window.log

@@ -7,6 +7,7 @@ package prach_window_pkg;
   typedef struct {
     string  path;
     longint at;
+    logic   value;                           // state a synchronizer stage settled to
   } hit_t;
 
   hit_t hits [$];                            // registers that took X from the window
@@ -30,7 +31,7 @@ package prach_window_pkg;
   endfunction
 
   function automatic void record(string path, longint at);
-    hits.push_back('{path, at});
+    hits.push_back('{path, at, 1'bx});
   endfunction
 
 endpackage
@@ -98,7 +99,7 @@ module prach_window_flop (
     end else if (stage) begin
       next = 1'($urandom % 2);
       settled++;
-      settles.push_back('{path, now});
+      settles.push_back('{path, now, next});
       $display("settle: %s took %b at %0t", path, next, now);
     end else begin
       next = 1'bx;

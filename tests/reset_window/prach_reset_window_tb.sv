@@ -197,17 +197,6 @@ module prach_reset_window_tb;
     return (value >= 0) ? value / divisor : -((-value + divisor - 1) / divisor);
   endfunction
 
-  // The port registers behind a synchronizer take a reset that fell at `fall` on the second edge of
-  // their clock after it, or on the third when the fall is inside the setup window of the first.
-  function automatic longint second_edge(longint fall, longint phase, longint period);
-    return phase + (floor_div(fall - phase, period) + 2) * period;
-  endfunction
-
-  function automatic longint cut_edge(longint fall, longint phase, longint period);
-    longint second = second_edge(fall, phase, period);
-    return (second - period - fall <= SETUP) ? second + period : second;
-  endfunction
-
   // Faults are shown with the edge that they are nearest, counted from the edge of the current sweep.
   longint edge_zero = 0;
   longint edge_period = CLK_PERIOD;
@@ -236,8 +225,15 @@ module prach_reset_window_tb;
   int          out_count = 0;
   logic [31:0] out_frame;
   longint      out_first;
+  longint      fall_at = -1;                 // last fall of a reset pin in the trial
+  logic [7:0]  byte_after_fall;              // ring_out_data at the first ring_clk edge after it
+  longint      byte_after_fall_at = -1;
 
   always @(posedge ring_clk) begin
+    if (fall_at >= 0 && byte_after_fall_at < 0 && $time > fall_at) begin
+      byte_after_fall    = ring_out_data;
+      byte_after_fall_at = $time;
+    end
     if (watching) begin
       if ($isunknown(ring_out_valid) || (ring_out_valid !== 1'b0 && $isunknown(ring_out_data))) begin
         port_faults.push_back('{"ring_out", $sformatf("valid %b data %h", ring_out_valid, ring_out_data), $time});
@@ -262,8 +258,10 @@ module prach_reset_window_tb;
   } report_t;
 
   report_t taken [$];
+  report_t report_after_fall = '{'x, -1};    // rpt_data at the first clk edge after fall_at
 
   always @(posedge clk) begin
+    if (fall_at >= 0 && report_after_fall.at < 0 && $time > fall_at) report_after_fall = '{rpt_data, $time};
     if (watching) begin
       if ($isunknown(rpt_valid) || (rpt_valid !== 1'b0 && $isunknown(rpt_data)))
         port_faults.push_back('{"rpt", $sformatf("valid %b data %h", rpt_valid, rpt_data), $time});
@@ -325,6 +323,7 @@ module prach_reset_window_tb;
     #(fall - $time);
     if (core) rst_n = 1'b0;
     else ring_rst_n = 1'b0;
+    fall_at = fall;
     #((core ? CORE_RESET_CYCLES * CLK_PERIOD : RING_RESET_CYCLES * RING_PERIOD) - ($time - fall));
     @(ring_slot);
     rst_n      = 1'b1;
@@ -344,6 +343,9 @@ module prach_reset_window_tb;
     taken.delete();
     hits.delete();
     settles.delete();
+    fall_at            = -1;
+    byte_after_fall_at = -1;
+    report_after_fall  = '{'x, -1};
   endfunction
 
   function automatic logic [31:0] served(logic [31:0] frame);
@@ -360,11 +362,30 @@ module prach_reset_window_tb;
     return run.bytes >= 1 && run.bytes <= 4 && (64'(run.frame) & mask) === 64'(frame >> (32 - 8 * run.bytes));
   endfunction
 
-  // Whether a synchronizer stage of the named instance settled from the window at the given edge.
-  function automatic bit settled_at(string instance_name, longint at);
+  // The state that a stage of the named synchronizer settled to at the given edge, z if none did. A second
+  // stage that settles to 0 asserts its reset at that edge, and one that settles to 1 at the next.
+  function automatic logic settled_to(string instance_name, longint at);
     foreach (settles[index])
-      if (settles[index].at == at && contains(settles[index].path, instance_name)) return 1'b1;
-    return 1'b0;
+      if (settles[index].at == at && contains(settles[index].path, instance_name)) return settles[index].value;
+    return 1'bz;
+  endfunction
+
+  function automatic string assertion(string reset_name, string synchronizer, logic settle);
+    return settle === 1'bz ? $sformatf(", no settling in the %s", synchronizer)
+                           : $sformatf(", the %s asserted at the %s edge after it", reset_name,
+                                       settle ? "second" : "first");
+  endfunction
+
+  // The top's instance that holds a register, or "top" for a register of the top itself.
+  function automatic string instance_of(string path);
+    string top = "prach_reset_window_tb.dut.";
+    string rest = path;
+
+    if (path.len() > top.len() && path.substr(0, top.len() - 1) == top)
+      rest = path.substr(top.len(), path.len() - 1);
+    for (int index = 0; index < rest.len(); index++)
+      if (rest[index] == ".") return rest.substr(0, index - 1);
+    return "top";
   endfunction
 
   int chain_unknowns = 0;
@@ -400,6 +421,15 @@ module prach_reset_window_tb;
     if (hits.size() > SHOWN_REGISTERS)
       $display("%s trial %0d: %0d more registers took an unknown", sweep, k, hits.size() - SHOWN_REGISTERS);
 
+    // Counts by instance, since the list above is cut short
+    if (hits.size() != 0) begin
+      int    counts [string];
+      string line = "";
+      foreach (hits[index]) counts[instance_of(hits[index].path)]++;
+      foreach (counts[name]) line = {line, $sformatf(" %s %0d", name, counts[name])};
+      $display("%s trial %0d: window unknowns by instance:%s", sweep, k, line);
+    end
+
     chain_unknowns    += unknowns.size();
     port_unknowns     += port_faults.size();
     register_unknowns += hits.size();
@@ -421,7 +451,6 @@ module prach_reset_window_tb;
     bit     faulty = 1'b0;
     bit     probe_in = 1'b0;
     bit     probe_back = 1'b0;
-    longint cut = cut_edge(fall, RING_PHASE, RING_PERIOD);
 
     on_chain = 1'b0;
     back     = 1'b0;
@@ -446,23 +475,23 @@ module prach_reset_window_tb;
     end
 
     // FRAMES ON RING_OUT
-    // The victim's return, whole or cut by the reset, comes before the probe's. While the pin is low,
-    // the host takes no byte after the cut edge.
+    // The victim's return, whole or cut by the reset, comes before the probe's. The host takes no byte
+    // from the fall to the release.
     foreach (runs[index]) begin
       run_t   run = runs[index];
       longint last_byte = run.first_at + (run.bytes - 1) * RING_PERIOD;
-      bit     quiet = last_byte <= cut || run.first_at > released + RING_PERIOD;
+      bit     quiet = last_byte < fall || run.first_at > released + RING_PERIOD;
       if (run.bytes == 4 && run.frame === victim(k) && !back && !probe_back && quiet) begin
         back = 1'b1;
       end else if (run.bytes == 4 && run.frame === served(probe(k)) && !probe_back && quiet) begin
         probe_back = 1'b1;
-      end else if (run.bytes < 4 && prefix(run, victim(k)) && last_byte <= cut && !probe_back) begin
+      end else if (run.bytes < 4 && prefix(run, victim(k)) && last_byte < fall && !probe_back) begin
         $display("%s trial %0d: ring_out run of %0d of 4 bytes ending at %0t, cut by the reset", CHAIN, k,
                  run.bytes, run.end_at);
       end else begin
         $display("%s trial %0d: ring_out run of %0d bytes (last four %h) from %0t to %0t, %s", CHAIN, k, run.bytes,
                  run.frame, run.first_at, run.end_at,
-                 run.bytes > 4 ? "longer than a frame" : (!quiet ? "taken after the cut edge while the pin was low"
+                 run.bytes > 4 ? "longer than a frame" : (!quiet ? "taken after the fall while the pin was low"
                                                                  : "which was not sent or came out of order"));
         faulty = 1'b1;
       end
@@ -581,55 +610,59 @@ module prach_reset_window_tb;
   int ring_out_first;                        // ring_clk edge, after the read's last byte, that takes byte 0
 
   function automatic bit check_ring_out(string sweep, int k, longint read, int edge_index, longint fall,
-                                       output int bytes, output int late);
+                                       output int bytes, output bit offered);
     bit     faulty = 1'b0;
     bit     probe_back = 1'b0;
     bit     return_seen = 1'b0;
     longint first_at = read + ring_out_first * RING_PERIOD;
-    longint cut = cut_edge(fall, RING_PHASE, RING_PERIOD);
-    longint second = second_edge(fall, RING_PHASE, RING_PERIOD);
-    int     fewest = 0;
-    int     most = 0;
+    int     allowed = 0;
 
     faulty |= check_unknowns(sweep, k);
 
-    // The host takes the bytes launched before the cut edge, which are the same as without the reset.
-    for (int index = 0; index < 4; index++) begin
-      fewest += first_at + index * RING_PERIOD <= second;
-      most   += first_at + index * RING_PERIOD <= cut;
-    end
+    // The host takes exactly the return's bytes that it takes before the fall without a reset. The model
+    // has no delays, so the edge 20 ps after the fall already finds ring_out_valid low.
+    for (int index = 0; index < 4; index++) allowed += first_at + index * RING_PERIOD < fall;
     bytes = 0;
     foreach (runs[index]) begin
       run_t run = runs[index];
       if (!return_seen && !probe_back && run.first_at == first_at && prefix(run, INFO_RETURN)
-          && run.bytes >= fewest && run.bytes <= most) begin
+          && run.bytes == allowed) begin
         return_seen = 1'b1;
         bytes       = run.bytes;
       end else if (run.bytes == 4 && run.frame === served(probe(k)) && !probe_back
                    && run.first_at > released + RING_PERIOD) begin
         probe_back = 1'b1;
       end else begin
-        $display("%s trial %0d: ring_out run of %0d bytes (last four %h) taken at edges %0d to %0d, where the return may give %0d to %0d bytes from edge %0d",
-                 sweep, k, run.bytes, run.frame, edge_of(run.first_at), edge_of(run.end_at) - 1, fewest, most,
+        $display("%s trial %0d: ring_out run of %0d bytes (last four %h) taken at edges %0d to %0d, where %0d bytes of the return, from edge %0d, leave before the fall",
+                 sweep, k, run.bytes, run.frame, edge_of(run.first_at), edge_of(run.end_at) - 1, allowed,
                  ring_out_first);
         faulty = 1'b1;
       end
     end
-    if (!return_seen && fewest != 0) begin
-      $display("%s trial %0d: the host did not take the return's bytes launched before the second ring_clk edge after the fall (%0d)",
-               sweep, k, fewest);
+    if (!return_seen && allowed != 0) begin
+      $display("%s trial %0d: the host did not take the return's bytes that leave before the fall (%0d)",
+               sweep, k, allowed);
       faulty = 1'b1;
     end
+
+    // A host whose setup time covers the fall may still see valid high at the next edge, so the byte
+    // offered there must be whole.
+    offered = allowed < 4 && byte_after_fall_at == first_at + allowed * RING_PERIOD;
+    if (offered && byte_after_fall !== INFO_RETURN[31 - 8 * allowed -: 8]) begin
+      $display("%s trial %0d: ring_out_data %h at edge %0d, the first after the fall, where byte %0d of the return is %h",
+               sweep, k, byte_after_fall, edge_of(byte_after_fall_at), allowed, INFO_RETURN[31 - 8 * allowed -: 8]);
+      faulty = 1'b1;
+    end
+
     if (!probe_back) begin
       $display("%s trial %0d: the probe %h did not return whole within %0d ring_clk cycles", sweep, k,
                served(probe(k)), RETURN_BOUND);
       faulty = 1'b1;
     end
-    late = (faulty || fewest == most) ? -1 : bytes == most;
-    $display("%s trial %0d: fall at %0t before ring_clk edge %0d, the host took %0d of the return's 4 bytes (%0d to %0d allowed)%s",
-             sweep, k, fall, edge_index, bytes, fewest, most,
-             settled_at("u_fifo_ring_reset_sync.", read + edge_index * RING_PERIOD)
-               ? "" : ", no settling in the ring-side synchronizer");
+    $display("%s trial %0d: fall at %0t before ring_clk edge %0d, the host took %0d of the return's 4 bytes (%0d allowed)%s",
+             sweep, k, fall, edge_index, bytes, allowed,
+             assertion("ring-side reset", "ring-side synchronizer",
+                       settled_to("u_fifo_ring_reset_sync.", read + edge_index * RING_PERIOD)));
     return faulty;
   endfunction
 
@@ -641,8 +674,9 @@ module prach_reset_window_tb;
     int    lost = 0;
     int    cut = 0;
     int    whole = 0;
+    int    first = 0;
     int    second = 0;
-    int    third = 0;
+    int    offers = 0;
     int    windows = 0;
     int    trials = 0;
 
@@ -673,7 +707,8 @@ module prach_reset_window_tb;
     for (int edge_index = first_edge; edge_index <= last_edge; edge_index++) begin
       int     k = edge_index - first_edge;
       int     bytes;
-      int     late;
+      bit     offered;
+      logic   settle;
       longint fall;
       longint read;
 
@@ -689,31 +724,43 @@ module prach_reset_window_tb;
       idle();
       wait_return(served(probe(k)));
 
-      windows += settled_at("u_fifo_ring_reset_sync.", read + edge_index * RING_PERIOD);
+      settle   = settled_to("u_fifo_ring_reset_sync.", read + edge_index * RING_PERIOD);
+      windows += settle !== 1'bz;
       trials++;
-      if (check_ring_out(sweep, k, read, edge_index, fall, bytes, late)) begin
+      if (check_ring_out(sweep, k, read, edge_index, fall, bytes, offered)) begin
         failed_trials++;
         $display("%s trial %0d: FAIL, both resets are applied before the next trial", sweep, k);
         reset_all();
       end else begin
-        lost   += bytes == 0;
-        cut    += bytes > 0 && bytes < 4;
-        whole  += bytes == 4;
-        second += late == 0;
-        third  += late == 1;
+        lost    += bytes == 0;
+        cut     += bytes > 0 && bytes < 4;
+        whole   += bytes == 4;
+        first   += settle === 1'b0;
+        second  += settle === 1'b1;
+        offers += offered;
       end
       clear();
     end
 
     // COVERAGE
     // The falls must reach from before the first launch to after the last, land inside the window of the
-    // ring-side synchronizer, and find the return lost, cut and whole.
+    // ring-side synchronizer, find the return lost, cut and whole, and see the ring_clk registers reset
+    // from the first edge after the fall and from the second.
     $display("%s coverage: falls before ring_clk edges %0d to %0d, the return launched at %0d to %0d, fall inside the synchronizer's window in %0d of %0d trials",
              sweep, first_edge, last_edge, ring_out_first - 1, ring_out_first + 2, windows, trials);
-    $display("%s coverage: of the trials that passed, the return was lost in %0d, cut in %0d and whole in %0d, and where the two differ, ring_out_valid fell at the second edge after the fall in %0d and at the third in %0d",
-             sweep, lost, cut, whole, second, third);
+    $display("%s coverage: of the trials that passed, the return was lost in %0d, cut in %0d and whole in %0d, a byte was offered at the edge after the fall in %0d, and the ring-side reset asserted at the first edge after the fall in %0d and at the second in %0d",
+             sweep, lost, cut, whole, offers, first, second);
     if (lost == 0 || cut == 0 || whole == 0) begin
       $display("%s coverage: FAIL, the sweep did not see the return lost, cut and whole", sweep);
+      failed = 1'b1;
+    end
+    if (offers == 0) begin
+      $display("%s coverage: FAIL, no trial offered a byte at the edge after the fall", sweep);
+      failed = 1'b1;
+    end
+    if (first == 0 || second == 0) begin
+      $display("%s coverage: FAIL, no trial that passed saw the ring-side reset assert at the %s edge after the fall",
+               sweep, first == 0 ? "first" : "second");
       failed = 1'b1;
     end
     if (windows != trials) begin
@@ -728,8 +775,9 @@ module prach_reset_window_tb;
   endtask
 
   // REPORT SWEEP
-  // rst_n falls 20 ps before clk edges at which the report queue offers a report: the first of a job,
-  // one that replaces a taken report, and the last of the job. The job is one root on beam 0 of a case.
+  // rst_n falls 20 ps before clk edges around those at which the report queue offers a report: the first
+  // of a job, one that replaces a taken report, and the last of the job. The job is one root on beam 0 of a
+  // case.
   localparam string REPORT = "rst_n/report";
 
   logic [23:0] writes [$];                   // {address, data} of the top's register writes
@@ -831,48 +879,53 @@ module prach_reset_window_tb;
       end
       if (drop) begin
         #(fall - $time);
-        rst_n = 1'b0;
+        rst_n   = 1'b0;
+        fall_at = fall;
       end
     join
   endtask
 
-  function automatic bit check_report(int k, int edge_index, longint fall, output int count, output int late);
-    bit     faulty = 1'b0;
-    longint cut = cut_edge(fall, CLK_PHASE, CLK_PERIOD);
-    longint second = second_edge(fall, CLK_PHASE, CLK_PERIOD);
-    int     fewest = 0;
-    int     most = 0;
+  function automatic bit check_report(int k, int edge_index, longint fall, output int count,
+                                     output bit offered);
+    bit faulty = 1'b0;
+    int allowed = 0;
 
     faulty |= check_unknowns(REPORT, k);
 
-    // Up to the cut edge the port works as without a reset, and the report offered at that edge is
-    // transferred whole.
-    foreach (expected[index]) begin
-      fewest += expected[index].at <= second - first_sample;
-      most   += expected[index].at <= cut - first_sample;
-    end
+    // Before the fall the port works as without a reset, and no report leaves after it. The model has no
+    // delays, so the edge 20 ps after the fall already finds rpt_valid low.
+    foreach (expected[index]) allowed += first_sample + expected[index].at < fall;
     foreach (taken[index]) begin
-      if (index >= most || taken[index].data !== expected[index].data
+      if (index >= allowed || taken[index].data !== expected[index].data
           || taken[index].at - first_sample != expected[index].at) begin
         $display("%s trial %0d: took report %h at edge %0d, where %s", REPORT, k, taken[index].data,
                  edge_of(taken[index].at),
-                 index >= most ? $sformatf("only %0d may leave", most)
-                               : $sformatf("report %h was taken at edge %0d", expected[index].data,
-                                           expected_edge[index]));
+                 index >= allowed ? $sformatf("only the %0d taken before the fall may leave", allowed)
+                                  : $sformatf("report %h was taken at edge %0d", expected[index].data,
+                                              expected_edge[index]));
         faulty = 1'b1;
       end
     end
-    if (taken.size() < fewest) begin
-      $display("%s trial %0d: the L1 controller took %0d reports, fewer than the %0d taken up to the second clk edge after the fall without a reset",
-               REPORT, k, taken.size(), fewest);
+    if (taken.size() < allowed) begin
+      $display("%s trial %0d: the L1 controller took %0d reports, fewer than the %0d taken before the fall without a reset",
+               REPORT, k, taken.size(), allowed);
       faulty = 1'b1;
     end
+
+    // A controller whose setup time covers the fall may still see rpt_valid high at the next edge, so the
+    // report offered there must be whole.
+    offered = allowed < expected.size() && report_after_fall.at == first_sample + expected[allowed].at;
+    if (offered && report_after_fall.data !== expected[allowed].data) begin
+      $display("%s trial %0d: rpt_data %h at edge %0d, the first after the fall, where the offered report is %h",
+               REPORT, k, report_after_fall.data, edge_of(report_after_fall.at), expected[allowed].data);
+      faulty = 1'b1;
+    end
+
     count = taken.size();
-    late  = (faulty || fewest == most) ? -1 : count == most;
-    $display("%s trial %0d: fall at %0t before clk edge %0d, the L1 controller took %0d of the job's %0d reports (%0d to %0d allowed)%s",
-             REPORT, k, fall, edge_index, count, expected.size(), fewest, most,
-             settled_at("u_core_reset_sync.", first_sample + edge_index * CLK_PERIOD)
-               ? "" : ", no settling in the core synchronizer");
+    $display("%s trial %0d: fall at %0t before clk edge %0d, the L1 controller took %0d of the job's %0d reports (%0d allowed)%s",
+             REPORT, k, fall, edge_index, count, expected.size(), allowed,
+             assertion("core reset", "core synchronizer",
+                       settled_to("u_core_reset_sync.", first_sample + edge_index * CLK_PERIOD)));
     return faulty;
   endfunction
 
@@ -886,8 +939,9 @@ module prach_reset_window_tb;
     int     kept_count [3] = '{0, 0, 0};
     int     edges [$];
     int     failed_trials = 0;
+    int     first = 0;
     int     second = 0;
-    int     third = 0;
+    int     offers = 0;
     int     windows = 0;
 
     failed = 1'b0;
@@ -940,16 +994,18 @@ module prach_reset_window_tb;
       return;
     end
 
-    // Each offer edge with the two edges before it and the one after, in order and once each.
+    // Each offer edge with the edge before it and the two after, the first of which takes the report, in
+    // order and once each.
     for (int kind = 0; kind < 3; kind++)
-      for (int edge_index = offer[kind] - 2; edge_index <= offer[kind] + 1; edge_index++)
+      for (int edge_index = offer[kind] - 1; edge_index <= offer[kind] + 2; edge_index++)
         if (!(edge_index inside {edges})) edges.push_back(edge_index);
     edges.sort();
 
     // TRIALS
     foreach (edges[k]) begin
-      int count;
-      int late;
+      int   count;
+      bit   offered;
+      logic settle;
 
       reset_all();
       clear();
@@ -959,13 +1015,15 @@ module prach_reset_window_tb;
            ? fall + CORE_RESET_CYCLES * CLK_PERIOD : first_sample + (expected_edge[$] + REPORT_TAIL) * CLK_PERIOD)
         - $time);
       if (!configured) $display("%s trial %0d: the configuration writes did not all return whole", REPORT, k);
-      windows += settled_at("u_core_reset_sync.", first_sample + edges[k] * CLK_PERIOD);
-      if (check_report(k, edges[k], fall, count, late) || !configured) begin
+      settle   = settled_to("u_core_reset_sync.", first_sample + edges[k] * CLK_PERIOD);
+      windows += settle !== 1'bz;
+      if (check_report(k, edges[k], fall, count, offered) || !configured) begin
         failed_trials++;
         continue;
       end
-      second += late == 0;
-      third  += late == 1;
+      first  += settle === 1'b0;
+      second += settle === 1'b1;
+      offers += offered;
       for (int kind = 0; kind < 3; kind++) begin
         int index = 0;
         while (expected_edge[index] - 1 != offer[kind]) index++;
@@ -977,7 +1035,8 @@ module prach_reset_window_tb;
     clear();
 
     // COVERAGE
-    // For each kind of offer edge the reset must both stop the report and let it leave.
+    // For each kind of offer edge the reset must both stop the report and let it leave, and the core
+    // registers must be reset from the first edge after the fall and from the second.
     for (int kind = 0; kind < 3; kind++) begin
       $display("%s coverage: the %s report, offered at clk edge %0d, was taken in %0d and stopped in %0d of the trials that passed",
                REPORT, kinds[kind], offer[kind], taken_count[kind], kept_count[kind]);
@@ -986,8 +1045,17 @@ module prach_reset_window_tb;
         failed = 1'b1;
       end
     end
-    $display("%s coverage: where the two differ, rpt_valid fell at the second edge after the fall in %0d trials that passed and at the third in %0d",
-             REPORT, second, third);
+    $display("%s coverage: of the trials that passed, a report was offered at the edge after the fall in %0d, and the core reset asserted at the first edge after the fall in %0d and at the second in %0d",
+             REPORT, offers, first, second);
+    if (offers == 0) begin
+      $display("%s coverage: FAIL, no trial offered a report at the edge after the fall", REPORT);
+      failed = 1'b1;
+    end
+    if (first == 0 || second == 0) begin
+      $display("%s coverage: FAIL, no trial that passed saw the core reset assert at the %s edge after the fall",
+               REPORT, first == 0 ? "first" : "second");
+      failed = 1'b1;
+    end
     $display("%s coverage: fall inside the core synchronizer's window in %0d of %0d trials", REPORT, windows,
              edges.size());
     if (windows != edges.size()) begin
