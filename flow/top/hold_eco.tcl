@@ -143,6 +143,65 @@ foreach corner $corners {
   read_spef -corner $corner $build/detail_route.spef
 }
 
+set known [dict create]
+foreach inst [$block getInsts] {
+  dict set known [$inst getName] [$inst getLocation]
+}
+set rewired [dict create]
+remove_fillers
+global_route -start_incremental
+unset_dont_use $::hold_cells
+
+# SHARED CELLS OF THE REPORT READY CONE
+# A delay cell on a net that several rpt_ready ends share costs its whole SS delay against setup
+# and gives only its FF delay to hold at each of them, so it narrows every window at once: hold
+# repair's RVT buffer on the port's net took 31.0 ps at SS for 13.3 ps at FF (run top-56). The
+# repair's cells that feed more than one flop of the port's cone are therefore changed to SLVT
+# first, and the ends are padded one by one below.
+proc cone_flops {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[$inst findITerm CLK] ne "NULL"} {
+      lappend found [$inst getName]
+      continue
+    }
+    if {$depth >= 8} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[cone_flops [$output getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  lsort -unique $found
+}
+
+set shared 0
+set front [list [[$block findBTerm rpt_ready] getNet]]
+for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} continue
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      lappend next [$output getNet]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^hold[0-9]+$} [$inst getName]] && [slvt $master] ne ""
+          && [llength [cone_flops [$output getNet] 0]] > 1} {
+        change_cell $inst [slvt $master]
+        incr shared
+      }
+    }
+  }
+  set front [lsort -unique $next]
+}
+puts "hold on extracted wires: $shared shared repair cells of the rpt_ready cone changed to SLVT"
+
 set ends {}
 foreach corner $corners {
   foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_target] {
@@ -152,15 +211,6 @@ foreach corner $corners {
   }
 }
 set ends [lsort -unique $ends]
-
-set known [dict create]
-foreach inst [$block getInsts] {
-  dict set known [$inst getName] [$inst getLocation]
-}
-set rewired [dict create]
-remove_fillers
-global_route -start_incremental
-unset_dont_use $::hold_cells
 
 set changed 0
 set added 0
