@@ -16,16 +16,16 @@ prach_tile,timed_endpoints,18124
 prach_tile,wire_length_um,188671
 prach_top,bench_cycles,26907
 prach_top,bench_root_cycles,2400
-prach_top,cell_area_um2,5574.56
+prach_top,cell_area_um2,5585.01
 prach_top,core_area_um2,205937
 prach_top,die_area_um2,209279
 prach_top,excepted_endpoints,328
 prach_top,exceptions,14
-prach_top,hold_slack_ns,0.010067
+prach_top,hold_slack_ns,0.008618
 prach_top,max_delays_ns,0.842
 prach_top,period_ns,0.842
 prach_top,power_mw,278.763
-prach_top,setup_slack_ns,0.007596
-prach_top,synth_cells,27362
+prach_top,setup_slack_ns,0.012574
+prach_top,synth_cells,27373
 prach_top,timed_endpoints,38692
-prach_top,wire_length_um,218870
+prach_top,wire_length_um,224821
