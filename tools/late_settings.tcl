@@ -16,3 +16,9 @@ if {$::env(FLOW_STAGE) eq "global_route"} {
 if {$::env(FLOW_STAGE) eq "eco_place"} {
   set ::setup_repair_options -few_cells
 }
+
+# The top's clock tree stage evens out the standing tree by skew alone, after the builder and before
+# the root list copies are moved.
+if {$::env(FLOW_STAGE) eq "cts"} {
+  set ::tree_even_command {repair_clock_tree -no_timing}
+}
