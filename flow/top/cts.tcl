@@ -70,8 +70,11 @@ clock_tree_synthesis -max_skew 30 -sink_clustering_size 24 -sink_clustering_max_
 # The builder hung some clock gates a level deeper than the registers beside them, and their
 # branches came out up to 50 ps late at the slow corner (the transmit FIFO's words, run top-51),
 # which took the mean arrival, and with it the port budgets, along. The tree is evened out by skew
-# before the root list copies are moved.
-repair_clock_tree -no_timing
+# before the root list copies are moved, with the router's own command from its settings.
+if {![info exists ::tree_even_command]} {
+  error "the router's settings name no command that evens out a standing clock tree"
+}
+{*}$::tree_even_command
 
 # The net one level up the tree that carries the same edge as NET. Where a driver inverts, the climb
 # goes on to the next inverter, so that a clock pin moved there keeps its phase. A driver that is
