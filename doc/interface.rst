@@ -279,18 +279,19 @@ No port accepts a transfer while the logic behind it is in reset:
   samples are accepted once the reset has returned from the last tile, from
   the rising ``clk`` edge 2 ``NUM_BEAMS`` + 4 after the rise (20 for 8
   tiles). Samples at earlier edges are ignored.
-- ``rpt_valid`` falls at the first rising ``clk`` edge after ``rst_n``
-  falls, or at the second when ``rst_n`` falls within a setup time of the
-  first. A report offered with ``rpt_ready`` high at that edge is
-  transferred. ``rpt_valid`` then stays low until the first report after
-  reset, and ``rpt_ready`` is ignored meanwhile.
+- ``rpt_valid`` falls as soon as ``rst_n`` falls, with no ``clk`` edge
+  between, and stays low until the first report after reset. ``rpt_ready``
+  is ignored meanwhile. No report is transferred at an edge after the fall,
+  except at an edge within the L1 controller's setup time of the fall, which
+  may see ``rpt_valid`` either way. ``rpt_data`` changes only on ``clk``
+  edges, so a report taken there is the offered report, whole.
 - ``ring_in_*`` is ignored while either reset is low. Bytes are accepted
   from the fifth rising ``ring_clk`` edge after the later of the two resets
   rises, and the first valid byte accepted starts a frame.
-- ``ring_out_valid`` falls at the first rising ``ring_clk`` edge after
-  either reset falls, or at the second when the reset falls within a setup
-  time of the first, and stays low while either is low. A frame on
-  ``ring_out`` is cut at that edge.
+- ``ring_out_valid`` falls as soon as either reset falls and stays low
+  while either is low. A frame on ``ring_out`` is cut there. A byte taken
+  at an edge within the host's setup time of the fall is a byte of the
+  frame, whole, since ``ring_out_data`` changes only on ``ring_clk`` edges.
 
 
 Spectrum input
@@ -650,9 +651,10 @@ Resets during transfers
      - the job, its search and its reports
      - no report of a job issued before the reset leaves
    * - ``rst_n``, a report offered
-     - the queue, and the offered report unless ``rpt_ready`` is high at the
-       edge where ``rpt_valid`` falls
-     - ``rpt_valid`` stays low until a new report
+     - the queue, and the offered report unless the L1 controller takes it
+       at an edge within its setup time of the fall
+     - a report taken there is whole, and ``rpt_valid`` stays low until a
+       new report
    * - ``rst_n``, a frame anywhere on the ring
      - the frame and every frame in the FIFOs or on the chain. A frame
        being sent on ``ring_out`` is cut

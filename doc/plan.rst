@@ -83,7 +83,8 @@ each tile drives its own ID + 1 east), so one layout serves all beams.
 Shared types (``root_params_t``, ``job_t``) are in ``rtl/prach_pkg.sv``.
 SRAMs, clock gates and synchronizers sit behind wrappers
 (``prach_sram_256x128``, ``prach_sram_256x34``, ``prach_sram_256x32``,
-``prach_clock_gate`` and the synchronizer wrapper).
+``prach_clock_gate``, the pointer synchronizer ``prach_sync_2ff`` and the
+reset synchronizers ``prach_reset_sync`` and ``prach_port_reset_sync``).
 
 
 Clocks, modes and resets
@@ -121,14 +122,17 @@ only after the write pointer that covers it has crossed.
 
 Both resets are active low and asynchronous at the pins (``rst_n`` for the
 core, ``ring_rst_n`` for the ring). Each passes a two-stage synchronizer in
-its own domain (asynchronous assertion, synchronous release), and all other
-flops reset synchronously because the ASAP7 scan flops have no asynchronous
-reset. The synchronized core reset rides the tile chain like a bus (tile k
-leaves reset 2k cycles after tile 0), which keeps the tiles in lockstep. Each
-asynchronous FIFO is reset as a unit, together with the ring receiver and
-transmitter. Each side takes either reset through a synchronizer in its own
-clock, and on ``clk`` a retiming flop takes that synchronizer's output again
-before it resets the FIFOs' ``clk`` sides (Reset crossings).
+its own domain, and all other flops reset synchronously because the ASAP7
+scan flops have no asynchronous reset. The pin clears only the first stage.
+The second stage takes the clear on the next clock edge and the release on
+the second edge, so a synchronized reset changes only on a clock edge, in
+assertion as well as in release (Reset crossings). Two port synchronizers,
+whose stages both take the pin's clear, hold ``rpt_valid`` and
+``ring_out_valid`` low from the fall. The synchronized core
+reset rides the tile chain like a bus (tile k leaves reset 2k cycles after
+tile 0), which keeps the tiles in lockstep. Each asynchronous FIFO is reset
+as a unit, together with the ring receiver and transmitter. Each side takes
+either reset through a synchronizer in its own clock.
 
 - ``rst_n`` alone clears the core domain (registers, occasions, jobs,
   reports, ring nodes) and, through the cross reset, both asynchronous FIFOs
@@ -147,20 +151,21 @@ Minimum reset lengths
 ``rst_n`` must stay low long enough for the following, counted in series,
 which is pessimistic:
 
-- 2 cycles for the top's flops, because a gated flop needs two open edges
-  of its gate after the reset reaches it
+- 3 cycles for the top's flops, because the synchronizer's second stage
+  takes the reset on the first or second edge after the fall, and a gated
+  flop then needs two open edges of its gate
 - 16 cycles for the reset to ride the chain of 8 tiles at 2 cycles a tile
 - 2 cycles for the gated flops of the last tile
 - 4 ``ring_clk`` cycles (16 ns, 17 ``clk`` cycles) for the cross reset to
-  pass the ring-side synchronizer and reach the ring-side flops with two
-  open edges
+  reach the second stage of the ring-side synchronizer and the ring-side
+  flops with two open edges
 
-That is 37 ``clk`` cycles. We specify 64 ``clk`` cycles (60 ns) for margin.
+That is 38 ``clk`` cycles. We specify 64 ``clk`` cycles (60 ns) for margin.
 
-``ring_rst_n`` must clear the ring-side flops (two open edges) and cross into
-``clk`` (the retiming flop and two open edges, at most four edges, under
-4 ns). That fits in
-3 ``ring_clk`` cycles, and we specify 4 (16 ns). Both clocks must run during
+``ring_rst_n`` must clear the ring-side flops (the second stage on the first
+or second ``ring_clk`` edge, then two open edges, at most four edges) and the
+FIFOs' ``clk`` sides (at most four ``clk`` edges, under 4 ns). That fits in
+4 ``ring_clk`` cycles (16 ns), which we specify. Both clocks must run during
 either reset.
 
 The clock gate wrapper opens its gate while its domain's reset is asserted
@@ -1105,31 +1110,45 @@ Top clock tree
 One tree from ``clk`` drives the top's registers and the eight tile ``clk``
 pins in the central channel. The tree builder takes each tile pin as a sink
 with the insertion delay of the tile's timing view (``max_clock_tree_path``,
-261 to 331 ps at SS over the input slew), so it reaches the tile pins at 303
-to 315 ps and the top's registers at 535 to 603 ps at SS (185 to 194 and 315
-to 346 ps at FF, run top-49). The tiles' registers then sit at about 543 to
-582 ps, inside the top's range, and the flat timing measures the skew across
-both levels (66.7 ps at SS, 32.3 ps at FF). The root list copies lead the
-committed list by 19.0 ps at SS and 8.8 ps at FF.
+261 to 331 ps at SS over the input slew), so it reaches the tile pins at 290
+to 307 ps and the top's registers at 514 to 564 ps at SS (181 to 188 and 307
+to 334 ps at FF, run top-57). The flat timing measures the skew across both
+levels.
 
-One change follows the tree. The two buffer copies of the root list load
-the committed list with no logic between them, so their gates must be
-clocked ahead of the committed list's gate, or nearly every copy bit needs a
-hold cell. The tree builder hangs all three gates on nets of its own choice,
-so the clock tree stage moves the copies' gates up the tree from the
-committed list's gate one level at a time, to the first net that clocks the
-copies at least 10 ps ahead of the committed list at FF. One level moves
-them by about 20 ps there. The copies are port registers, and a level that
-puts them more than 35 ps ahead at SS would take them past the port skew
-limit (42.1 ps at 842 ps), so the climb then stays one level lower. A lead
-above 40 ps at FF stops the stage. In release 2.0 the second level gave a
-lead of 14.2 ps at FF (runs top-43 and top-44). In the layout with the
-ring FIFOs' retiming flop the first level gave 9.7 ps at FF and the second
-29.9 ps at FF and 57.5 ps at SS, which put the copies 46.9 ps from the port
-registers' mean (run top-46), so they stay on the first (top-47). Release
-2.0's first build moved the gates one fixed level, which the tree builder
-had already given them, so the copies led by 2.8 ps and 440 copy bits
-carried hold cells (top-33).
+Four steps of the clock tree stage follow the tree builder:
+
+- Each preamble store entry has one clock gate for its five fields. The
+  search reads the energy, peak and peak bin, and the report takes the delay
+  and kind, so placement can pull the two groups up to 100 um apart, and
+  with the gate left beside its enable logic the store's gated branches
+  became the tree's latest, 50 ps behind the rest (runs top-50 and top-51).
+  Each gate gets a copy with the same enable for its entry's delay and kind
+  flops, and the gate and its copy are placed among the flops that they
+  clock. In run top-57 the gates' flops span at most 53 um and the copies'
+  15 um.
+- The tree is then evened out by skew (the router's own repair of a standing
+  tree). Without it the builder hung some gates, such as the transmit
+  FIFO's, a level deeper than the registers beside them, and their branches
+  came 50 ps late at SS. The top's registers spread over 99 ps at SS in run
+  top-51 and over 50 ps in run top-57.
+- The two buffer copies of the root list load the committed list with no
+  logic between them, so their gates must be clocked ahead of the committed
+  list's gate, or nearly every copy bit needs a hold cell. The stage moves
+  the copies' gates up the tree from the committed list's gate one level at
+  a time, to the first net that clocks the copies at least 10 ps ahead of
+  the committed list at FF. A level that puts them more than 35 ps ahead at
+  SS stays one level lower, and a lead above 40 ps at FF stops the stage. In
+  run top-57 the first level gave 6.2 ps at FF and the second 46.5 ps at SS,
+  so the copies stay on the first. Release 2.0's first build moved the gates
+  one fixed level, which the tree builder had already given them, so the
+  copies led by 2.8 ps and 440 copy bits carried hold cells (top-33).
+- The flop that drives ``scan_out[k]`` is a port register, held to the port
+  skew limit (42.1 ps at 842 ps) around the port registers' mean arrival.
+  The scan order by leaf left the chain ends on whatever leaf came last,
+  and in runs top-50, top-51 and top-53 gated leaves or the root list
+  copies ended chains 42 to 56 ps from the mean. Each ``clk`` chain now ends
+  on its leaf whose arrival lies nearest the mean of the top's registers at
+  SS and FF together, within 2.1 ps at SS in run top-57.
 
 The search's noise count multiply needs no clock of its own. ``count_factor``
 holds the job's noise count through the readout in one copy for each of the
@@ -1187,8 +1206,12 @@ Timing plan
   and -6.5 to -9 ps of hold at FF, where extraction read +26 to +39 ps and -1
   to +4 ps (run top-42). The repair refuses such ends whole, or pads them
   with HB1 delay cells. After detailed routing the SDC is therefore read
-  again on extracted wires, and every end still under 10 ps of hold at FF is
-  padded again. At these ends an HB1 costs 2.3 ps of setup at SS for each ps
+  again on extracted wires, and every end still under 10 ps of hold at FF or
+  SS is padded again. The repair's cells that feed more than one flop of
+  the ``rpt_ready`` cone are first changed to SLVT, since such a cell takes
+  its whole SS delay from every end's setup and gives only its FF delay to
+  hold: the repair's RVT buffer on the port's net took 31.0 ps at SS for
+  13.3 ps at FF (run top-56). At these ends an HB1 costs 2.3 ps of setup at SS for each ps
   of hold that it gives at FF, an SLVT BUFx2 1.9, and the ends' own RVT and
   LVT gates grow 3.5 to 4.6 times slower from FF to SS (run top-45). Each
   end is tried with the repair's cells as they are or changed to SLVT
@@ -1196,9 +1219,11 @@ Timing plan
   SLVT, adding SLVT buffers while the smaller of its two margins, hold
   against 10 ps and setup against 5 ps, grows, and the best of these is
   kept. The changed nets are routed again. The 10 ps are the grade's 6.5 ps
-  and 3.5 ps kept for the difference from sign-off's extraction. In run
-  top-47 10 ends were padded again, with 29 cells changed to SLVT and 33
-  buffers added.
+  and 3.5 ps kept for the difference from sign-off's extraction. Hold at SS
+  counts too, since SLVT gates that widened one end's window at FF left
+  another with 0.1 ps at SS (run top-54). In run top-57 two shared cells and
+  six of the ends' own gates were changed to SLVT, and 21 buffers were added
+  at five ends.
   The nets between ``rpt_ready`` and those gates are held after placement
   repair, since later repairs had buffered them as a chain of up to three
   buffers in some builds, 85 ps slower.
@@ -1234,13 +1259,23 @@ are otherwise asynchronous groups.
 Reset crossings
 ---------------
 
-Each reset pin clears its synchronizers at once, and only their outputs
-reach other logic. A reset that asserts between clock edges does no harm to
-the registers that it clears, because the next edge clears them again. It
-is a hazard where it reaches, through logic, a register that it does not
-clear, because each bit of that register may then take the old value, the
-new one, or go metastable. RTL simulation cannot show this, so we read every
-path from the three synchronized resets of the top:
+Each reset pin clears only the first stage of its reset synchronizers, and
+only the second stages' outputs reach other logic. A reset that asserted
+between clock edges would reach the registers behind it inside their setup
+window, those that it clears as well as those that it reaches through logic.
+Each bit may then take the old value, the new one, or go metastable. The
+next edge clears such a register again, but a register whose value leaves
+its domain before that edge (a port, tile 0's west registers, the ring
+sender at a FIFO) would pass a partly cleared value. The second stage
+therefore takes the clear on the next clock edge. It alone sees the
+assertion inside a window, and it has the rest of its cycle to settle. The
+interface specification has ``rpt_valid`` and ``ring_out_valid`` fall with
+the pin, which a reset taken on an edge reaches one or two edges late, so
+each valid is also gated by a port synchronizer whose stages both take the
+pin's clear. RTL simulation cannot show any of this, so we read every path
+from the five synchronized resets of the top, and the reset window
+simulation (Other checks) sweeps each pin across the edges where it
+matters:
 
 .. list-table::
    :header-rows: 1
@@ -1251,43 +1286,48 @@ path from the three synchronized resets of the top:
      - reaches
      - why it is safe
    * - core (``u_core_reset_sync``)
-     - at once
-     - the core registers, which it clears, their clock gates, tile 0's
-       reset register, and one edge later, through the ring sender's pop and
-       the return's push, the FIFOs' ``clk`` sides
-     - ``rst_n`` also resets both FIFOs through the AND, so whatever the
-       sender or return passes at that edge is discarded. Tile 0's reset
-       register retimes the reset for the tile.
+     - on the first ``clk`` edge after ``rst_n`` falls, or the second
+     - the core registers and their clock gates, the report port's
+       registers, tile 0's reset register, and one edge later, through the
+       ring sender's pop and the return's push, the FIFOs' ``clk`` sides
+     - every register sees the reset change on an edge. ``rst_n`` also
+       resets both FIFOs through the AND, so whatever the sender or return
+       passes at that edge is discarded. Tile 0's reset register takes the
+       reset on the next edge.
    * - ring FIFOs, ``ring_clk`` side (``u_fifo_ring_reset_sync``)
-     - at once
-     - the receiver, the transmitter and the FIFOs' ``ring_clk`` sides,
-       which it clears, and their registers without reset (frame bytes,
+     - on the first ``ring_clk`` edge after either pin falls, or the second
+     - the receiver, the transmitter and its port registers, the FIFOs'
+       ``ring_clk`` sides, and their registers without reset (frame bytes,
        words)
      - a register without reset is read only behind a pointer or counter
        that the reset clears. The pointers cross into ``clk`` as below.
-   * - ring FIFOs, ``clk`` side (``u_fifo_core_reset_sync``, then
-       ``u_fifo_core_reset_retime``)
-     - on the first ``clk`` edge after the pin falls, or the second
+   * - ring FIFOs, ``clk`` side (``u_fifo_core_reset_sync``)
+     - on the first ``clk`` edge after either pin falls, or the second
      - the FIFOs' ``clk`` sides, and through ``empty``, ``full``, the read
        pointer and the read data, the ring sender and return, which only the
        core reset clears
-     - the retiming flop alone sees the asynchronous assertion, and it has
-       the rest of its cycle to settle. The sender and return see ``empty``
-       and ``full`` change on an edge, so a frame that the sender takes is
-       sent whole and one that it does not take is lost whole.
+     - the sender and return see ``empty`` and ``full`` change on an edge,
+       so a frame that the sender takes is sent whole and one that it does
+       not take is lost whole.
+   * - ports (``u_core_port_reset_sync`` on ``clk``,
+       ``u_ring_port_reset_sync`` on ``ring_clk``)
+     - at once
+     - one AND gate each, on ``rpt_valid`` and ``ring_out_valid``
+     - the valid falls with the pin while the registers behind it still
+       hold a whole report or byte, which change only on an edge. The
+       valid registers are low again by the release, so the gate's release
+       passes nothing.
 
 The ``clk`` side must be in reset before a ring pointer that the reset has
-changed can reach its compare. The ring side resets its pointers at the
-first ``ring_clk`` edge after the pin falls, and the new value takes at least
-two ``clk`` edges to pass the pointer synchronizer, while the retiming flop
-takes the reset at the first or second ``clk`` edge after the fall. The order
-holds while the ring side's reset reaches its pointers less than one ``clk``
-period ahead of the ``clk`` side's reset reaching the retiming flop. Both
-leave one AND gate and pass one synchronizer's clear, and on the routed top
-the ``clk`` side's reset reaches the retiming flop at most 192 ps after the
-pin at SS (run top-47), so the order holds whatever the ring side's delay. A
-plain two-stage synchronizer with synchronous assertion on ``clk`` would
-take one edge more and lose this order.
+changed can reach its compare. The ring side resets its pointers on the
+second or third ``ring_clk`` edge after the pin falls, at least one
+``ring_clk`` period (4 ns) after the fall, and the new value then takes two
+more ``clk`` edges to pass the pointer synchronizer. The ``clk`` side is in
+reset from its second stage's edge, at most two ``clk`` periods (1.7 ns)
+after the fall, so the order holds by more than 2 ns whatever the delays of
+the two clears. In the other direction, a ``clk`` side pointer that the reset
+has changed reaches the ring side's compare on the second ``ring_clk`` edge
+after the fall at the earliest, when the ring side is already in reset.
 
 Tile port budgets
 -----------------
@@ -1830,18 +1870,45 @@ These run in CI (``make check``) unless marked planned.
   tiles in RTL (``make reset-window``, after ``make top-synth``). Our models
   of the kit's flops and clock gates take an unknown when their input
   changes in the 40 ps before a clock edge, except synchronizer stages,
-  which settle to a random 0 or 1. ``ring_clk`` runs at five ``clk`` periods,
-  and in 76 trials ``ring_rst_n`` falls 20 ps before each ``clk`` edge in
-  turn, from before the ring sender takes a frame to after its return is
-  pushed into the transmit FIFO. No register outside the synchronizers may
-  take an unknown, no unknown may reach a tile's ring port, tile 0 may take
-  only frames that the host sent, none twice, and a write sent after each
-  release must come back whole. The sweep must see the frame both lost and
-  sent, and its return both made and lost. A netlist built without the
-  retiming stage is refused (``make reset-window-refuses``). The model has
-  no wire or cell delays, so it shows only which registers a reset can
-  reach inside a setup window, and it sweeps neither ``rst_n`` nor the
-  phase of ``ring_clk``.
+  which settle to a random 0 or 1. ``ring_clk`` runs at five ``clk``
+  periods, with its edges half a ``clk`` period from those of ``clk``.
+  Four sweeps drop a reset pin 20 ps before chosen edges:
+
+  - ``ring_rst_n`` before each of 76 ``clk`` edges, from before the ring
+    sender takes a frame to after its return is pushed into the transmit
+    FIFO. Tile 0 may take only frames that the host sent, none twice, and
+    the sweep must see the frame both lost and sent, and its return both
+    made and lost.
+  - ``rst_n`` around the ``clk`` edges at which the report queue offers the
+    first, a replacing and the last report of a one-root job: the edge
+    before each, the offer edge and the two after (12 trials, ``rpt_ready``
+    high).
+  - ``ring_rst_n``, and then ``rst_n``, before each ``ring_clk`` edge from
+    three before the first byte of an INFO read's return is launched to two
+    after the last (9 trials each).
+
+  A calibration run without a reset gives the edges and the expected
+  reports and bytes. ``rpt_*`` and ``ring_out_*`` are sampled as the L1
+  controller and the host take them. No sample may show an unknown valid,
+  or an unknown data bit while valid is set, no unknown may reach a tile's
+  ring port, and no register outside the synchronizers may take an unknown.
+  Before the fall the ports must match the calibration, and no report or
+  byte may be taken at an edge after it. At the first edge after the fall
+  the data must still be the report or byte that the calibration took
+  there. A write sent after each release must come back whole. Each sweep
+  fails unless its trials see each report both taken and stopped, or the
+  return lost, cut and whole, a report or byte offered at the edge after a
+  fall, and the synchronizer behind the port asserting at the first edge
+  after the fall in some trials and at the second in others. A netlist
+  whose reset synchronizers clear both stages at once is refused
+  (``make reset-window-refuses``) with window hits in the report queue, the
+  ring transmitter and the ring sender or return, and unknowns on the tile
+  chain. The models have no wire or cell delays, so the check shows only
+  which registers a reset can reach inside a setup window, and the edge
+  20 ps after a fall always finds valid low, so a receiver's setup-time
+  allowance is never exercised. It does not sweep the releases, a fall
+  inside both clocks' windows at once, or a report that waits with
+  ``rpt_ready`` low.
 
 These run in ``make signoff``, outside CI, on the routed levels:
 
@@ -2067,12 +2134,3 @@ second list, so the testbench's known misses are kept here.
        while jobs run.
    * - ``NUM_BEAMS``
      - Only 8 is simulated, since the bench may not override parameters.
-   * - output data at a reset edge
-     - Found by reading the reset crossings, not by a test. ``rpt_data`` and
-       ``ring_out_data`` reset together with their valid bits. A reset that
-       falls within a setup time of the edge at which the report queue
-       offers a new report, or the transmitter a new byte, can leave the
-       valid bit high for one more cycle with the data bits partly cleared,
-       so the receiver can take one corrupted report or byte (the last byte
-       of a frame completes it). The reset window simulation does not sweep
-       these edges.
