@@ -19,7 +19,7 @@ prach_top,bench_root_cycles,2400
 prach_top,cell_area_um2,5585.01
 prach_top,core_area_um2,205937
 prach_top,die_area_um2,209279
-prach_top,excepted_endpoints,328
+prach_top,excepted_endpoints,332
 prach_top,exceptions,14
 prach_top,hold_slack_ns,0.008618
 prach_top,max_delays_ns,0.842
@@ -27,5 +27,5 @@ prach_top,period_ns,0.842
 prach_top,power_mw,278.763
 prach_top,setup_slack_ns,0.012574
 prach_top,synth_cells,27373
-prach_top,timed_endpoints,38692
+prach_top,timed_endpoints,38740
 prach_top,wire_length_um,224821
