@@ -14,15 +14,15 @@ register ring on ``ring_clk``, and scan.
 This is release 2.1 (commit ``d9330f2``) of the faster grade. The tile is
 timed at 800 ps and the top at 842 ps, which is therefore the block's clock:
 at 800 ps the top's report port leaves no window between setup and hold
-under the specification's budgets. Release 2.1 mends how the ring FIFOs take
+under the specification's budgets. Release 2.2 changes how the block takes
 a reset and lays the top out again. The top's pins, pin order, outline and
 bump plan are unchanged, and so are the tile's pins and outline, so the
 chip's floorplan and wiring stay as they are. The tile and the top were
-signed off whole under the release bars in runs tile-27 and top-49, from
-one ``make signoff`` of a clean checkout (``runs/``, release 2.1 record).
-What changed for the chip is under Release 2.1 and Release 2.0 below; the
-rest of these notes holds for every release, with the latest figures where
-they moved.
+signed off whole under the release bars in runs tile-29 and top-59, from
+one ``make signoff`` of a clean checkout (``runs/``, release 2.2 record).
+What changed for the chip is under Release 2.2, Release 2.1 and Release 2.0
+below; the rest of these notes holds for every release, with the latest
+figures where they moved.
 
 Release 1.0's figures, against its earlier sign-off runs tile-10 and top-09
 (same RTL, with the tile's scan chains threaded again by clock leaf after the
@@ -39,6 +39,51 @@ hold slack at FF         +11.6 ps    +5.5 ps     +11.0 ps    +11.5 ps
 =======================  ==========  ==========  ==========  ==========
 
 With eight tiles the block holds 243,734 cells (252,052 before).
+
+Release 2.2
+===========
+
+- Function and ports. Behaviour at the ports is release 2.1's, except under
+  a reset. ``rpt_valid`` falls as soon as ``rst_n`` falls, and
+  ``ring_out_valid`` as soon as either reset falls, through port
+  synchronizers of their own. The registers behind both ports, and every
+  other register of the block, take a reset on the first or second clock
+  edge after the fall, so a report or byte taken at an edge within the
+  receiver's setup time of the fall is whole (*quinebaug-prach interface*,
+  Resets). Release 2.1 held the valids until the first edge and could pass
+  one report or byte with part of its data cleared there. The releases of
+  both resets are as before.
+- Layout. The tile's layout is release 2.0's (the same routed DEF). The
+  top's pins, die and tile places are release 2.0's, and its GDS, netlist,
+  SPEF and views are new.
+- Timing views. The top's Liberty views and resolved SDCs are new and must
+  replace release 2.1's. Its registers' mean ``clk`` insertion fell by about
+  35 ps at SS, and the chip clocks its interface registers at the new mean
+  insertion.
+- Power. The block takes 278.6 mW at TT on the workload at 842 ps, 234.5 pJ
+  a cycle.
+
+======================================  ================  ================  ==========
+figure                                  release 2.1       release 2.2       runs
+======================================  ================  ================  ==========
+top cells, routed                       31,136            31,323            top-49, top-59
+top hold cells                          654               776               top-49, top-59
+setup slack at SS (sign-off)            +7.6 ps           +12.6 ps          top-49, top-59
+hold slack at FF (sign-off)             +10.1 ps          +8.6 ps           top-49, top-59
+skew across both levels, SS and FF      66.7, 32.3 ps     48.8, 27.1 ps     flat
+mean ``clk`` insertion of the top's     534.6, 399.8,     499.5, 377.1,     views
+registers, SS, TT, FF                   320.3 ps          307.1 ps
+mean ``ring_clk`` insertion, SS, TT,    148.3, 103.8,     115.2, 81.6,      views
+FF                                      78.7 ps           62.5 ps
+power at TT, in all                     278.3 mW          278.6 mW          top-49, top-59
+static drop at the top (worst rail)     1.02%             1.09%             top-49, top-59
+top scan chains 0 to 7                  5,141 to 5,156    5,141 to 5,156    top-49, top-59
+======================================  ================  ================  ==========
+
+The budgets' reference registers at SS are now
+``u_config.g_copy[1].root[2]`` on ``clk`` and
+``u_rx_fifo.g_word[2].word[1]`` on ``ring_clk`` (views' clock reports of the
+release run at ``43e5a17``).
 
 Release 2.1
 ===========
@@ -346,18 +391,18 @@ One tree from ``clk`` runs along the central channel. It drives the top's
 registers and the eight tile ``clk`` pins, and is balanced to the tiles'
 insertion (``max_clock_tree_path`` of 261 to 331 ps at SS over the input
 slew, from the tile's timing views). Arrival times from the block's pin in
-release 2.1, in ps:
+release 2.2, in ps:
 
 ==================================================  ================  ================  ================
 figure                                              SS                FF                run
 ==================================================  ================  ================  ================
-tile ``clk`` pins                                   303.3 to 314.9    185.2 to 194.4    top-49
-top registers on ``clk``                            535.3 to 603.2    315.1 to 345.8    top-49
-registers of both levels on ``clk``                 537.3 to 604.0    316.6 to 348.9    top-49, flat
-skew across both levels (limit 100 ps)              66.7              32.3              top-49, flat
-top registers on ``ring_clk``, early to late        132.2 to 172.9    70.1 to 88.0      top-49, views
-mean insertion at the ``clk`` registers             534.6             320.3             top-49, views
-mean insertion at the ``ring_clk`` registers        148.3             78.7              top-49, views
+tile ``clk`` pins                                   289.9 to 306.5    181.2 to 188.2    top-59
+top registers on ``clk``                            514.2 to 564.3    307.2 to 334.2    top-59
+registers of both levels on ``clk``                 514.0 to 562.9    307.7 to 334.8    top-59, flat
+skew across both levels (limit 100 ps)              48.8              27.1              top-59, flat
+top registers on ``ring_clk``, early to late        99.7 to 132.4     54.3 to 71.0      top-59, views
+mean insertion at the ``clk`` registers             499.5             307.1             top-59, views
+mean insertion at the ``ring_clk`` registers        115.2             62.5              top-59, views
 ==================================================  ================  ================  ================
 
 The first two rows come from the routed top's own extraction, the flat rows
@@ -365,15 +410,15 @@ from sign-off's extraction of both levels, and the last three from the
 views' clock reports of the package
 (``prach_top/prach_top_{slow,typical,fast}.clock.rpt``), which also name the
 budgets' reference register and give the early and late arrival at each tile
-pin. At TT the mean insertion is 399.8 ps on ``clk`` and 103.8 ps on
-``ring_clk``. The skew across both levels leaves 33.3 ps of the 100 ps limit
+pin. At TT the mean insertion is 377.1 ps on ``clk`` and 81.6 ps on
+``ring_clk``. The skew across both levels leaves 51.2 ps of the 100 ps limit
 at SS. The root list's two buffer copies hang one buffer above the committed
 list's gate (*quinebaug-prach detector specification*, Top clock tree).
 
 The I/O budgets count from the mean arrival of each clock at the block's
 port registers, not from its pin. The chip therefore clocks its interface
-registers at the block's pin time plus that mean insertion (534.6 ps at SS
-on ``clk`` in release 2.1, 597.2 ps in release 2.0). A chip register clocked later than the
+registers at the block's pin time plus that mean insertion (499.5 ps at SS
+on ``clk`` in release 2.2, 534.6 ps in release 2.1). A chip register clocked later than the
 mean takes the difference out of its budget below. One clocked earlier needs
 at least the difference as minimum delay on its path, because the block's
 minimum delays are 0. Skew inside the block, across both levels, needs nothing from the
@@ -383,26 +428,31 @@ chip.
 Resets
 ======
 
-Both resets are active low and asynchronous at the pins. Each asserts at
-once and is released through two-stage synchronizers of the domain it
-resets. All other flops reset synchronously, because the ASAP7 scan flops
-have no asynchronous reset.
+Both resets are active low and asynchronous at the pins. Each clears the
+first stage of two-stage synchronizers of the domain it resets, and the
+second stage asserts and releases the reset on clock edges. Two port
+synchronizers, which clear both stages at once, hold ``rpt_valid`` and
+``ring_out_valid`` low from the pin's fall. All other flops reset
+synchronously, because the ASAP7 scan flops have no asynchronous reset.
 
 ==============  ============  ==============================  ====================================================
 reset           domain        minimum low time                synchronized by
 ==============  ============  ==============================  ====================================================
-``rst_n``       ``clk``       64 ``clk`` cycles (60 ns)       the core synchronizer, and, or'd with
-                                                              ``ring_rst_n``, one on each side of the ring FIFOs
+``rst_n``       ``clk``       64 ``clk`` cycles (60 ns)       the core synchronizer and the report port's, and,
+                                                              or'd with ``ring_rst_n``, one on each side of the
+                                                              ring FIFOs and the ring output port's
 ``ring_rst_n``  ``ring_clk``  4 ``ring_clk`` cycles (16 ns)   the FIFO synchronizers on ``clk`` and ``ring_clk``
+                                                              and the ring output port's
 ==============  ============  ==============================  ====================================================
 
 Both clocks must run while either reset is low. The lengths are derived in
 *quinebaug-prach detector specification* (Clocks, modes and resets, Minimum
-reset lengths). ``rst_n`` needs 37 cycles counted in series (the reset rides
+reset lengths). ``rst_n`` needs 38 cycles counted in series (the reset rides
 the tile chain at two cycles a tile), and 64 are specified for margin. A
 low pulse on either pin is a reset and must last the minimum length. The
-six synchronizer flops have an asynchronous clear and stay off the scan
-chains (top-02). The wire from each reset pin to its synchronizers is
+first stages of the three reset synchronizers and both stages of the two
+port synchronizers have an asynchronous clear and stay off the scan chains.
+The reset synchronizers' second stages are scan flops. The wire from each reset pin to its synchronizers is
 bounded at one ``clk`` period and has no removal check, because the second stage takes
 the release again. The chip may therefore assert and release either reset
 at any time relative to the clocks.
@@ -412,15 +462,13 @@ Resets):
 
 - ``spec_*`` samples are ignored until the rising ``clk`` edge 2
   ``NUM_BEAMS`` + 4 after ``rst_n`` rises (edge 20 for 8 tiles).
-- ``rpt_valid`` falls at the first rising ``clk`` edge after ``rst_n``
-  falls, or at the second when ``rst_n`` falls within a setup time of the
-  first. A report offered with ``rpt_ready`` high at that edge is
-  transferred, and ``rpt_valid`` stays low until the first new report.
+- ``rpt_valid`` falls as soon as ``rst_n`` falls and stays low until the
+  first new report. Only an edge within the L1 controller's setup time of
+  the fall may still take a report, and ``rpt_data`` is then whole.
 - ``ring_in`` bytes are accepted from the fifth rising ``ring_clk`` edge
-  after the later of the two resets rises. ``ring_out_valid`` falls at the
-  first rising ``ring_clk`` edge after either reset falls, or at the second
-  when the reset falls within a setup time of the first, and a frame on
-  ``ring_out`` is cut there.
+  after the later of the two resets rises. ``ring_out_valid`` falls as soon
+  as either reset falls, and a frame on ``ring_out`` is cut there. A byte
+  taken at an edge within the host's setup time of the fall is whole.
 - The registers reset to 0, so no occasion opens after ``rst_n`` until a
   beam mask is committed over the ring.
 
@@ -613,11 +661,11 @@ other SRAM, 16 mW a tile and 128 mW for the block. Without it the workload
 draws about 16.2 mW a tile and 136 mW in all. The top logic figure is the
 total less eight tiles.
 
-In release 2.1 a tile draws 33.65 mW at 800 ps (tile-27) and the block
-278.34 mW in all (top-49), so the top's logic takes about 9.1 mW. The static
-drop is 0.21% in the tile and 1.02% at the top on the worst rail, 1.23% in
-all, which leaves the chip 1.77% of the 3% limit (release 2.0: 278.76 mW in
-all, the same drops).
+In release 2.2 a tile draws 33.65 mW at 800 ps (tile-29) and the block
+278.56 mW in all (top-59), so the top's logic takes about 9.4 mW. The static
+drop is 0.21% in the tile and 1.09% at the top on the worst rail, 1.30% in
+all, which leaves the chip 1.70% of the 3% limit (release 2.1: 278.34 mW in
+all and 1.02% at the top).
 
 In release 1.0's run a tile draws 32.164 mW (tile-13) and the block
 264.3 mW in all (top-12), against 32.175 mW and 264.4 mW in tile-10 and

@@ -1397,7 +1397,7 @@ each level's extracted SPEF, every tile instance under its own path), setup
 at SS and hold at FF, in ps. The abutted column is the worst of the six hops
 0-1, 1-2, 2-3, 4-5, 5-6 and 6-7. Tile 7's spectrum and root outputs are left
 open by the top. The figures at 941 ps of release 1.0 (run top-08) are in the
-records of that release; the table below is that of release 2.1's layouts.
+records of that release; the table below is that of release 2.2's layouts.
 
 .. list-table::
    :header-rows: 1
@@ -1411,49 +1411,49 @@ records of that release; the table below is that of release 2.1's layouts.
      - 7 to the search
    * - spectrum
      - 450, 0 / 470, -60
-     - 359.3 / 74.8
-     - 332.6 / 81.0
-     - 253.0 / 124.2
+     - 354.0 / 70.5
+     - 327.5 / 80.4
+     - 254.0 / 122.2
      - open
    * - root
      - 450, 0 / 470, -60
-     - 280.5 / 86.6
-     - 317.7 / 80.5
-     - 189.5 / 117.1
+     - 308.0 / 79.3
+     - 312.6 / 79.9
+     - 196.7 / 116.7
      - open
    * - sum
      - 450, 0 / 470, -60
-     - 265.3 / 121.1
-     - 235.0 / 71.7
-     - 222.8 / 124.6
-     - 379.9 / 23.5
+     - 310.9 / 108.0
+     - 217.2 / 70.5
+     - 225.8 / 124.0
+     - 391.1 / 33.9
    * - ring
      - 450, 0 / 470, -60
-     - 330.4 / 86.2
-     - 328.4 / 76.8
-     - 311.3 / 106.6
-     - 423.8 / 27.3
+     - 349.6 / 85.7
+     - 324.9 / 76.1
+     - 327.5 / 106.1
+     - 406.2 / 44.7
    * - control
      - 450, 0 / 470, -60
-     - 422.4 / 94.4
-     - 330.0 / 80.3
-     - 327.0 / 112.1
-     - 441.5 / 67.0
+     - 232.4 / 180.7
+     - 315.8 / 79.6
+     - 317.8 / 113.2
+     - 410.8 / 68.5
    * - scan
      - 450, 0 / 470, -60
-     - 30.1 / 18.5
-     - 285.4 / 75.5
-     - 303.2 / 110.6
-     - 432.9 / 17.5
+     - 38.3 / 23.5
+     - 280.4 / 74.9
+     - 314.2 / 114.9
+     - 398.4 / 26.3
 
-The flat run is at the release's clock of 842 ps (run top-49 over the tile
-of tile-27, both extracted by sign-off), so each setup figure would read
+The flat run is at the release's clock of 842 ps (run top-59 over the tile
+of tile-29, both extracted by sign-off), so each setup figure would read
 42 ps less at 800 ps. The tightest hop is the top's scan input into tile 0,
-+30.1 ps setup and +18.5 ps hold, and then the U-turn's root bus at
-+189.5 ps. The least hold is tile 7's scan output into the top, +17.5 ps.
-Inside each tile the flat run gives +64.6 ps of setup and +13.6 ps of hold,
-and inside the top +8.8 and +9.2 ps. Core skew across both levels is
-66.7 ps at SS and 32.3 ps at FF (limit 100 ps), over 41,198 registers.
++38.3 ps setup and +23.5 ps hold, and then the U-turn's root bus at
++196.7 ps. Inside each tile the flat run gives +64.6 ps of setup and
++13.6 ps of hold, and inside the top +12.2 and +9.1 ps. Core skew across
+both levels is 48.8 ps at SS and 27.1 ps at FF (limit 100 ps), over 41,199
+registers.
 
 A change inside the tile is judged against the tile's own sign-off, not the
 flat run. The flat run's timer takes tied inputs of one cell as switching

@@ -110,6 +110,18 @@ tile-26  prach_tile  release run at 48132f4, SIGNOFF PASS   +22.7   0       +12.
 top-48   prach_top   release run at 48132f4, SIGNOFF PASS   +7.6    0       +10.1   0           0           reset window model missing, FAIL        `release_2_1.rst`_
 tile-27  prach_tile  release run at d9330f2, SIGNOFF PASS   +22.7   0       +12.1   0           0           800 ps, 33.65 mW, as tile-25            `release_2_1.rst`_
 top-49   prach_top   release run at d9330f2, SIGNOFF PASS   +7.6    0       +10.1   0           0           842 ps, 278.34 mW, 654 hold cells       `release_2_1.rst`_
+top-50   prach_top   edge-asserted reset synchronizers      -4.1    -13.3   +4.5    1 track     0           sign-off; port skew 52.0 ps fails       `release_2_2.rst`_
+top-51   prach_top   store gate copies                      +1.4    0       +4.8    1 track     0           sign-off; port skew 56.4 ps fails       `release_2_2.rst`_
+top-52   prach_top   store gates among their flops          n/a     n/a     n/a     not run     not run     copies' climb stopped the tree stage    `release_2_2.rst`_
+top-53   prach_top   tree evened out by skew                +4.2    0       +5.9    2 tracks    0           sign-off; port skew 42.13 ps fails      `release_2_2.rst`_
+top-54   prach_top   chain ends at the mean arrival         +4.3    0       +0.1    1 track     0           sign-off slack, clocks; hold at SS      `release_2_2.rst`_
+top-55   prach_top   hold pass counts SS and FF             +9.4    0       +12.8   1 track     0           sign-off slack, clocks; bench locked    `release_2_2.rst`_
+top-56   prach_top   port synchronizers, final RTL          +2.0    0       +3.6    2 tracks    0           sign-off; hold under the 6.5 ps goal    `release_2_2.rst`_
+top-57   prach_top   shared rpt_ready cells in SLVT         +12.6   0       +8.6    2 tracks    0           sign-off slack, clocks; 776 hold cells  `release_2_2.rst`_
+tile-28  prach_tile  release run at 057b747, SIGNOFF PASS   +22.7   0       +12.1   0           0           800 ps, 33.65 mW, as tile-25            `release_2_2.rst`_
+top-58   prach_top   release run at 057b747, record FAIL    +12.6   0       +8.6    0           0           excepted endpoints 332, recorded 328    `release_2_2.rst`_
+tile-29  prach_tile  release run at 43e5a17, SIGNOFF PASS   +22.7   0       +12.1   0           0           800 ps, 33.65 mW, as tile-25            `release_2_2.rst`_
+top-59   prach_top   release run at 43e5a17, SIGNOFF PASS   +12.6   0       +8.6    0           0           842 ps, 278.56 mW, 776 hold cells       `release_2_2.rst`_
 =======  ==========  =====================================  ======  ======  ======  ==========  ==========  ======================================  =========================
 
 .. _power_1_2_trials.rst: power_1_2_trials.rst
@@ -119,6 +131,7 @@ top-49   prach_top   release run at d9330f2, SIGNOFF PASS   +7.6    0       +10.
 .. _grade_2_0.rst: grade_2_0.rst
 .. _release_2_0.rst: release_2_0.rst
 .. _release_2_1.rst: release_2_1.rst
+.. _release_2_2.rst: release_2_2.rst
 .. _tile_01_outline.rst: tile_01_outline.rst
 .. _tile_03_placed.rst: tile_03_placed.rst
 .. _tile_04_faults.rst: tile_04_faults.rst
