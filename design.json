@@ -83,7 +83,7 @@
       "+test=detect +cases=type_a",
       "+test=detect +cases=type_b +gaps=15 +long=3 +stray",
       "+test=detect +cases=beams +same_buffer",
-      "+test=detect +cases=noise_only,full_scale",
+      "+test=detect +cases=noise_only,full_scale,near_threshold",
       "+test=ring +cases=ring_write",
       "+test=reports +cases=workload",
       "+test=occasions +cases=overrun,no_job,workload",

@@ -65,6 +65,7 @@ class Case:
     expected: set                                    # (tag, preamble index) that must be reported
     details: list = field(default_factory=list)
     mask_margin: float = MARGIN                      # smallest factor from the leakage bound
+    probe: object = None                             # case's own check of the model run, returns case.txt lines
 
 
 # REGISTER WRITES
@@ -754,6 +755,58 @@ def case_mask_own_image():
          "it."])
 
 
+NEAR_NOISE = 1.0
+
+
+def product_digits(energy):
+    """Radix-8 digits of E_v as the search multiplies them by Nc: two in each 7-bit chunk, as (bit, digit)."""
+    return [(bit, energy >> bit & 7) for chunk in range(5) for bit in (7 * chunk, 7 * chunk + 3)]
+
+
+def top_digit_check(v):
+    """Preamble v lies below the threshold, and its top product digit is 4, which counted as 7 would pass it."""
+    def check_top_digit(detector):
+        job = detector.occasions[0].jobs[0]
+        noise_sum, noise_count = job.noise
+        d = job.detections[v]
+        bit, digit = [(b, x) for b, x in product_digits(d.energy) if x][-1]
+        assert digit == 4 and d.energy < 8 << bit, (v, d.energy)
+        assert not d.detected and not d.masked, v
+        misread = 16 * (d.energy + (3 << bit)) * noise_count / (job.threshold * noise_sum)
+        assert misread > 1.1, (v, misread)
+        return [f"E_{v} = {d.energy:,} with Nc = {noise_count} and Ns = {noise_sum:,}. Its top digit of the product "
+                f"is 4, at bits {bit} to {bit + 2}, and nothing stands above it. A product that counted that digit "
+                f"as 7 would put preamble {v} {misread:.2f} times above the threshold, unmasked."]
+    return check_top_digit
+
+
+def case_near_threshold():
+    set_type, group, zczc = 0, 0, 0
+    u = 578
+    params = root_params(u, set_type, group, zczc)
+    weak_v, strong_v = 5, 14
+    weak, strong, seed = 0.35, 0.6, 9
+    threshold = 16 * 155
+    signal = [Preamble(u, params.shifts[weak_v], 0, amplitude=weak),
+              Preamble(u, params.shifts[strong_v], 0, amplitude=strong)]
+    spectra = spectrum(signal, range(4), NEAR_NOISE, np.random.default_rng(seed))
+    return Case(
+        "near_threshold",
+        "A preamble 1.5 times below the threshold whose energy has the digit 4 at the top of the radix-8 product "
+        "with the noise count is not reported, and a stronger one is.",
+        configuration(set_type, group, zczc, 64, LEAK_BEAMS, threshold, [u]),
+        [OccasionPlan(0, blocks_for(spectra, range(4)))],
+        {(0, strong_v)},
+        [f"SET type A, format group 0, N_CS = {params.ncs}, THRESHOLD {threshold} ({threshold / 16:.1f}), "
+         f"BEAMS 0x0F, ROOT list u = [{u}] (du = {params.du}), C_v = {params.shifts}.",
+         f"Preamble {weak_v} with amplitude {weak} and preamble {strong_v} with amplitude {strong}, both at zero "
+         f"delay, on beams 0 to 3 (noise power {NEAR_NOISE}, seed {seed}). Only beams 0 to 3 are sent.",
+         f"Preamble {weak_v} lies just over 1.5 times below the threshold and preamble {strong_v} 1.7 times above "
+         "it. The search multiplies each 7-bit chunk of E_v by Nc in radix-8 digits (specification, Window "
+         "generator and search)."],
+        probe=top_digit_check(weak_v))
+
+
 # BEAM-0 STIMULI NEAR A ROUNDING STEP
 def load_step_spectrum(u, level, clear_bits=(4,)):
     """Spectrum whose load is about `level` (real) at every subcarrier.
@@ -875,7 +928,7 @@ CASES = [case_type_a, case_type_b, case_beams, case_noise_only, case_window_edge
          case_sets_a, case_sets_b, case_tile_rounding, case_image_windows,
          case_tile_steps, case_leak_type_a, case_leak_type_b, case_mask_keeps,
          case_two_sources, case_mask_distance_two, case_mask_allowance, case_low_peaks,
-         case_mask_distance_three, case_mask_own_image]
+         case_mask_distance_three, case_mask_own_image, case_near_threshold]
 
 
 # MODEL RUN
@@ -1045,7 +1098,8 @@ def write_case(case, folder, num_beams=8):
 
     spectrum_cycles = sum(counts) + sum(plan.gap for plan in case.occasions)
     cycles = case_length(detector, num_beams)
-    text = [case.summary, ""] + case.details + [""]
+    details = case.details + (case.probe(detector) if case.probe else [])
+    text = [case.summary, ""] + details + [""]
     for index, plan in enumerate(case.occasions):
         if plan.writes_before:
             text.append(f"regs2.hex: occasion {index} sample 0")
