@@ -1691,7 +1691,7 @@ The model writes its cases into ``tests/cases/`` (``type_a``, ``type_b``,
 ``window_edges``, ``window_edges_b``, ``beams``, ``noise_only``,
 ``full_scale``, ``adjacent``, ``overrun``, ``no_job``, ``ring_write``,
 ``workload``, ``sets_a``, ``sets_b``, ``tile_rounding``, ``image_windows``,
-``tile_steps`` and the nine leakage cases below). ``full_scale`` drives every
+``tile_steps``, ``near_threshold`` and the nine leakage cases below). ``full_scale`` drives every
 beam at full scale, so the load and IFFT stage 1 saturate. Its
 second occasion, under a second set (u = 3, N_CS = 15), carries
 ``tile_rounding``'s load-step spectrum on beam 0 and one tone at the edge of
@@ -1708,7 +1708,10 @@ tone a beam at a bin whose path takes butterfly output 3 with a twiddle, so
 that one LSB of any tile's load or output-3 twiddle product moves a report.
 ``image_windows`` sends all 18 shifts of u = 3 at once, each peaking in a
 Doppler image, so every entry of the search's preamble store reports an image
-window's delay and kind.
+window's delay and kind. ``near_threshold`` puts a preamble 1.52 times below
+the threshold whose energy has the digit 4 at the top of the radix-8 product
+with the noise count, beside one 1.7 times above it, so that a product that
+takes 7 Nc for that digit reports the weaker preamble too.
 
 The leakage cases send beams 0 to 3 only, under ``BEAMS`` = 0x0F, mostly at
 20 dB SNR a sample, so that sidelobes pass the threshold in neighbouring
@@ -1730,10 +1733,10 @@ windows:
 The bench (``tb/prach_tb.sv``) replays the cases in eleven runs. Every ring
 read is sent with a nonzero filler in both data bytes, so a node that
 forwards a read's data byte instead of replacing it fails the register
-check. The eleven runs simulate about 1,181 us together and all pass on the
-RTL with ``bench_root_cycles`` = 2,400 (``signoff run --only bench`` on the
-sources of commit ``bf2ada2``). They took 50 s of RTL simulation, one thread
-a run, which is above the guide of 40 s. The top's mutants check caught
+check. The eleven runs simulate about 1,091 us together and all pass on the
+RTL with ``bench_root_cycles`` = 2,400 (``signoff run --only
+lock,design,bench`` on the sources of commit ``c0c1578``). They took 55 s of
+RTL simulation, one thread a run, which is above the guide of 40 s. The top's mutants check caught
 30 of 30 and 19 of 20 in control logic on the top before the leakage mask
 (CI), and a draw in the search, its preamble store and ``prach_leak_limit``
 catches 29 of 30 and 19 of 20 (run eco1-09). The tile's own draw catches
@@ -1764,10 +1767,12 @@ and 17 of 20). Every survivor is listed under Known misses. Coverage reaches
        both occasions again on one buffer, so a masked tile holds an
        earlier spectrum
    * - 4
-     - ``detect``, ``noise_only``, ``full_scale``
+     - ``detect``, ``noise_only``, ``full_scale``, ``near_threshold``
      - noise only on two roots of very different du at one threshold, a
-       full-scale spectrum, and loads at the edge of full scale beside
-       rounding steps of the load and of IFFT outputs 1 and 2
+       full-scale spectrum, loads at the edge of full scale beside
+       rounding steps of the load and of IFFT outputs 1 and 2, and a
+       preamble just over 1.5 times below the threshold whose top product
+       digit is 4
    * - 5
      - ``ring``, ``ring_write``
      - register map, malformed frames, phases of the two clocks, and
@@ -1816,8 +1821,8 @@ Model tests
 -----------
 
 ``tests/test_model.py`` holds the model's tests. The last run
-(``python3 -m pytest -q tests/test_model.py`` at commit ``bf2ada2``) gave
-59 passes:
+(``python3 -m pytest -q tests/test_model.py`` at commit ``c0c1578``) gave
+60 passes:
 
 - ``test_root_spectrum_is_dft_of_sequence``, the root spectrum against a
   direct DFT for u = 1, 28, 129, 300 and 710, and the tests of the phase
@@ -1841,7 +1846,7 @@ Model tests
   first five seeds and on the seeds 500 to 504 (Leakage mask)
 - ``test_adjacent_preamble_strong_signal_single_report``, every shift of the
   same root alone at 20 dB SNR a sample, one report each
-- ``test_case_files_replay_through_model``, every one of the 26 cases against
+- ``test_case_files_replay_through_model``, every one of the 27 cases against
   its expected reports
 - the bin positions and the occasion rules (masked beams, a repeated beam,
   a busy buffer)
@@ -2086,10 +2091,16 @@ second list, so the testbench's known misses are kept here.
        queue and a scratch differential bench of the search, with those
        resets, showed no fault in the design. The bench is locked.
    * - bench: small errors in the noise products
-     - A probe that replaced the search's 5 times multiple of the noise count
-       by 4 times passed every run, since the threshold compare of the cases
-       is far from its boundary. The compare was checked exactly over every
-       7-bit chunk and 11-bit count outside the bench. The bench is locked.
+     - A probe that replaces the search's 5 times multiple of the noise
+       count by 4 times passes every run, ``near_threshold`` included (commit
+       ``c0c1578``), since every case keeps its decisions at least 1.5 times
+       from the threshold and that error moves a product by at most 1.25
+       times. ``near_threshold`` in run 4 fails a product of its preamble 5
+       raised 1.52 times or more, as when the top digit 4 is taken as 7 Nc,
+       and one of its preamble 14 lowered 1.73 times or more. The digit 4
+       taken as 7 Nc passed every run before and fails run 4 with the change
+       made by hand (commit ``c0c1578``). The compare was checked exactly
+       over every 7-bit chunk and 11-bit count outside the bench.
    * - leakage mask draw: mutants 13 and 101
      - Drawn in the search, its preamble store and ``prach_leak_limit``:
        26 of 30 (mutant 21 by a hung bench) and 17 of 20 caught with the
